@@ -1,0 +1,689 @@
+Seoul-TRK specification
+=======================
+
+Seoul-TRK tracks the pose of a rig of four cameras by feature-metric
+Gauss-Newton alignment against a keyframe. The update is inverse
+compositional, so the Jacobian rows and the 6x6 Hessian are computed once per
+keyframe, and each iteration only samples, weights and accumulates. The block
+is built in ASAP7 at 940 ps as a top level ``seoul_trk`` that holds four
+instances (``u_cam0`` to ``u_cam3``) of one hardened partition ``trk_cam``.
+
+Ports, registers, message formats and the outcome of every conflict at the
+ports are given in ``doc/interface.rst``. The reference model
+(``model/trk_model.py``) implements every formula of this document bit for
+bit.
+
+Operation
+---------
+
+A keyframe arrives on the record port: three header beats with the initial
+rig pose and a keyframe tag, then up to 512 records a camera in any order of
+cameras, the last one marked by ``rec_last``. The top writes the records into
+the record store. Once the store holds a complete keyframe, ``run`` is set and
+no frame is being tracked, the top takes the keyframe switch. It reads every
+record, computes the pixel's Jacobian row in its camera frame, turns it into
+the rig frame through the camera's extrinsics, quantizes it, writes the row to
+that camera's partition and accumulates the Hessian. At the end the damping
+value is added to the diagonal, the Hessian is inverted, the header pose
+becomes the rig pose and the header tag the active tag. The store is then
+free, so the next keyframe can load while frames are tracked.
+
+A frame arrives on the four feature streams, 3,000 beats a camera, each
+stream's last beat marked by ``camN_last`` and carrying the frame number on
+``camN_frame``. Each partition writes its camera's 160x120 and 80x60 feature
+maps into its six feature banks, reports the frame number to the top and then
+holds the frame with ``camN_ready`` low. When all four partitions hold frames
+with equal numbers, a keyframe is active, ``run`` is set and the pose output
+register is empty, the top tracks the frame. It runs ``ITERATIONS``
+iterations. In each one it derives the four camera warps from the rig pose,
+sends each partition its warp and a start command, every lane samples its
+partition's pixels, each partition returns its gradient, and the top sums the
+four gradients, multiplies by the stored inverse Hessian and composes the
+inverse update into the rig pose. After the last iteration the rig pose and
+the active tag are loaded into the pose output register and offered on the
+pose port, and the partitions are released to load the next frame.
+
+The peak workload is every lane sampling each cycle while the top accepts the
+next keyframe's records each cycle.
+
+Frame synchronization
+~~~~~~~~~~~~~~~~~~~~~
+
+All four maps of a tracked frame must come from the same instant. When all
+four partitions hold frames and their numbers differ, the top releases every
+partition whose frame is older than the newest one held, and those partitions
+load their next frame. Frame numbers are compared modulo 256: frame ``f`` is
+older than ``g`` when ``(g - f) mod 256`` lies between 1 and 127. A dropped
+frame or a reset therefore costs at most the frames needed to realign the
+streams. While no keyframe is active, or ``run`` is low, held frames wait.
+
+Keyframe acceptance
+~~~~~~~~~~~~~~~~~~~
+
+A keyframe is exactly three header beats (``rec_head`` set) followed by one or
+more record beats, the last with ``rec_last`` set, and at most 512 records for
+each camera. After a core reset or a BIST run the record store drops beats
+until the next header beat. A sequence of any other form (a fourth header
+beat, a record after fewer than three header beats, a header beat among the
+records, ``rec_last`` on a header beat, a 513th record of one camera) is
+rejected: the store drops beats through the next ``rec_last`` and then waits
+for a header beat. A rejected keyframe sets the sticky ``keyframe_rejected``
+status bit.
+
+Feature frames
+~~~~~~~~~~~~~~
+
+A frame is accepted only if its ``cam_last`` falls exactly on beat 2,999
+(counting from 0). A ``cam_last`` on an earlier beat drops the frame, and the
+partition starts a new frame with the next beat. A beat 2,999 without
+``cam_last`` drops the frame, and the partition discards beats through the
+next ``cam_last``. After a core reset or a BIST run each partition discards
+beats through the next ``cam_last``. A dropped frame sets the partition's
+sticky ``frame_dropped`` status bit.
+
+Memory layout
+-------------
+
+Feature banks
+~~~~~~~~~~~~~
+
+A feature map is cut into 4x4-pixel tiles of 16 bytes, one bank word each.
+Tiles are numbered in raster order, the 160x120 map (level 0) first with 40x30
+tiles (numbers 0 to 1199), then the 80x60 map (level 1) with 20x15 tiles
+(numbers 1200 to 1499). Tile ``i`` is held in feature bank ``i mod 6`` at
+address ``i div 6``. Byte ``4r + c`` of a tile word is the pixel in row ``r``
+and column ``c`` of the tile. Every bank holds 250 tiles, at addresses 0 to
+249.
+
+A 2x2 footprint whose top-left pixel is at ``(X, Y)`` touches tiles ``t``,
+``t + 1``, ``t + W`` and ``t + W + 1`` at most, where ``W`` is 40 or 20 tiles.
+Their banks are ``t``, ``t + 1``, ``t + 4`` and ``t + 5`` modulo 6 on level 0
+and ``t``, ``t + 1``, ``t + 2`` and ``t + 3`` on level 1, four different banks
+on both maps, so one footprint never conflicts with itself.
+
+The stream carries each tile as two beats in tile order: beat ``2i`` holds
+rows 0 and 1 of tile ``i``, beat ``2i + 1`` rows 2 and 3, each row's left
+pixel in the lowest byte. The stream writer writes ``{beat 2i+1, beat 2i}`` as
+one word.
+
+Row banks
+~~~~~~~~~
+
+Row ``i`` of a camera (``i`` from 0 to 511) is held in row bank ``i mod 2`` at
+address ``i div 2``. With one lane, the lane reads the two banks in turn. With
+two lanes, lane ``k`` reads bank ``k`` and samples the pixels ``i`` with
+``i mod 2 = k``.
+
+Record store
+~~~~~~~~~~~~
+
+Record ``j`` of camera ``c`` (in arrival order within that camera) is written
+at address ``512c + j`` of both ``fakeram7_2048x39``: bits 38:0 in store 0 and
+bits 77:39 in store 1.
+
+Number formats
+--------------
+
+``sN.F`` is a two's-complement integer of ``N`` bits whose value is the
+integer times ``2^-F``, and ``uN.F`` the unsigned equivalent. ``sat(v, N)``
+clamps ``v`` to the range of an ``N``-bit signed integer. ``v >> k`` is an
+arithmetic shift to the right, which rounds toward minus infinity, and
+``v << k`` a shift to the left.
+
+Every formula below is evaluated exactly on integers, in any order, and only
+its final result is shifted and saturated as written. Intermediate sums
+therefore never round, and the order of multiply-accumulate operations inside
+one formula is free.
+
+Record
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 0
+     - level ``L``
+     - 0 for the 160x120 map, 1 for the 80x60 map
+   * - 8:1
+     - ``x``
+     - u8.0, pixel column on the record's level
+   * - 15:9
+     - ``y``
+     - u7.0, pixel row on the record's level
+   * - 31:16
+     - ``rho``
+     - u16.12, inverse depth in 1/m
+   * - 39:32
+     - ``ref``
+     - u8.0, reference feature
+   * - 58:40
+     - ``gx``
+     - s19.8, feature gradient along x, per pixel of the record's level
+   * - 77:59
+     - ``gy``
+     - s19.8, feature gradient along y
+
+A pixel ``x`` of level 1 lies at ``2x`` on level 0.
+
+Pose
+~~~~
+
+A pose is twelve 16-bit fields, field ``e`` at bits ``16e + 15`` to ``16e``:
+the rotation ``R`` row by row (``R00, R01, R02, R10, ..., R22``) in s16.14,
+then the translation ``t0, t1, t2`` in s16.12 metres. The rig pose maps a
+point of the keyframe's rig frame to the current rig frame,
+``X' = R X + t``. Header beat ``k`` carries pose bits ``64k + 63`` to ``64k``
+in ``rec_data[63:0]``, and header beat 0 carries the keyframe tag in
+``rec_data[71:64]``.
+
+Inside the top the rig pose is held as ``R`` in s18.16 and ``t`` in s18.14.
+A header pose is loaded as ``R = R_header << 2`` and ``t = t_header << 2``,
+and the pose port shows ``R >> 2`` and ``t >> 2``, each cut to 16 bits.
+
+Camera calibration
+~~~~~~~~~~~~~~~~~~
+
+Each camera has focal lengths ``fx, fy`` and principal point ``cx, cy`` in
+u16.6 level-0 pixels, inverse focal lengths ``ifx, ify`` in u16.21 (written
+by software, which must keep them equal to ``1/fx`` and ``1/fy``), and
+extrinsics ``Rc`` (s16.14) and ``tc`` (s16.12 metres) that map a point of the
+rig frame into the camera frame, ``Xc = Rc X + tc``. Focal lengths must lie
+between 64 and 511 pixels.
+
+Keyframe switch arithmetic
+--------------------------
+
+For a record of camera ``c`` with level ``L``:
+
+.. code-block:: text
+
+   u0  = x << L
+   v0  = y << L
+   xn  = sat((((u0 << 6) - cx) * ifx) >> 11, 18)          s18.16
+   yn  = sat((((v0 << 6) - cy) * ify) >> 11, 18)          s18.16
+   a   = sat(((gx >> 1) * (fx >> L)) >> 13, 18)           s18.0
+   b   = sat(((gy >> 1) * (fy >> L)) >> 13, 18)           s18.0
+   xr  = sat((xn * rho) >> 16, 18)                        s18.12
+   yr  = sat((yn * rho) >> 16, 18)                        s18.12
+   xx  = sat((xn * xn) >> 18, 18)                         s18.14
+   yy  = sat((yn * yn) >> 18, 18)                         s18.14
+   xy  = sat((xn * yn) >> 18, 18)                         s18.14
+
+The camera-frame row ``Jc`` has the translation first and the rotation
+second. Each element is an s18 integer whose unit is 16 feature units per
+metre or radian.
+
+.. code-block:: text
+
+   Jc0 = sat((a * rho) >> 16, 18)
+   Jc1 = sat((b * rho) >> 16, 18)
+   Jc2 = sat((-(a * xr) - b * yr) >> 16, 18)
+   Jc3 = sat((-(a * xy) - b * (yy + 16384)) >> 18, 18)
+   Jc4 = sat((a * (xx + 16384) + b * xy) >> 18, 18)
+   Jc5 = sat((b * xn - a * yn) >> 20, 18)
+
+The rig-frame row uses the adjoint of the extrinsics, with ``P = [tc]x Rc``
+computed when ``run`` rises (see Configuration copy):
+
+.. code-block:: text
+
+   Jr_j     = sat((Jc0 * Rc0j + Jc1 * Rc1j + Jc2 * Rc2j) >> 14, 18)          j = 0..2
+   Jr_(3+j) = sat((4 * (Jc0 * P0j + Jc1 * P1j + Jc2 * P2j)
+                   + Jc3 * Rc0j + Jc4 * Rc1j + Jc5 * Rc2j) >> 14, 18)         j = 0..2
+   Jq_k     = sat(Jr_k >> JAC_SHIFT, 14)                                     k = 0..5
+
+``Jq`` is the row written to the partition. Its unit is ``2^(4 + JAC_SHIFT)``
+feature units per metre or radian. The Hessian is accumulated exactly from the
+quantized rows of all cameras, ``H_jk = sum(Jq_j * Jq_k)``, in 48 bits, and
+``DAMPING`` is added to each diagonal element.
+
+Row format
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 14k + 13 : 14k (k = 0..5)
+     - ``Jq_k``, s14
+   * - 84
+     - level ``L``
+   * - 92:85
+     - ``x``
+   * - 99:93
+     - ``y``
+   * - 115:100
+     - ``rho``
+   * - 123:116
+     - ``ref``
+   * - 127:124
+     - zero
+
+Solver float
+~~~~~~~~~~~~
+
+The inverse is computed in a short floating-point format. A value is a sign
+``s``, a 24-bit magnitude ``m`` and a signed exponent ``e``, and equals
+``(-1)^s * m * 2^(e - 23)``. A non-zero value has bit 23 of ``m`` set. Zero
+has ``s = 0``, ``m = 0`` and ``e = 0``. The exponent stays within -512 to 511
+for every input that the register ranges allow.
+
+- Conversion of an integer ``v``: zero gives zero. Otherwise ``n`` is the bit
+  length of ``|v|``, ``e = n - 1``, and ``m = |v| >> (n - 24)`` when ``n > 24``
+  or ``m = |v| << (24 - n)`` otherwise.
+- Product: zero if either operand is zero. Otherwise ``p = m1 * m2`` and
+  ``s = s1 xor s2``. If ``p >= 2^47``, ``m = p >> 24`` and ``e = e1 + e2 + 1``,
+  else ``m = p >> 23`` and ``e = e1 + e2``.
+- Sum: if either operand is zero the result is the other. Otherwise the
+  operand of larger magnitude (larger ``e``, then larger ``m``; the first
+  operand when both are equal) is ``A`` and the other ``B``, and
+  ``d = eA - eB``. ``mB' = mB >> d`` (zero when ``d > 24``). With equal signs,
+  ``q = mA + mB'``, giving ``m = q >> 1`` and ``e = eA + 1`` when
+  ``q >= 2^24``, else ``m = q`` and ``e = eA``. With different signs,
+  ``q = mA - mB'``, zero when ``q = 0``, else ``q`` is shifted left by
+  ``k = 24 - bitlength(q)``, giving ``m = q << k`` and ``e = eA - k``. The sign
+  is ``sA``. A difference is the sum with the second operand's sign inverted.
+- Reciprocal of a non-zero value: ``q = floor(2^47 / m)`` and ``s`` is kept.
+  If ``q = 2^24``, ``m = 2^23`` and ``e = -e1``, else ``m = q`` and
+  ``e = -e1 - 1``.
+- Comparison uses the values.
+
+Inversion
+~~~~~~~~~
+
+``H`` (with damping) is converted element by element into a full symmetric
+6x6 matrix ``A``, and ``F`` is the conversion of ``PIVOT_FLOOR``. The inverse
+is computed in place, in exactly this order:
+
+.. code-block:: text
+
+   for k in 0..5
+       p = A[k][k]
+       if p <= 0 or p < F: degenerate, the inverse is all zero, stop
+       r = recip(p)
+       for j in 0..5, j != k:  A[k][j] = mul(A[k][j], r)
+       for i in 0..5, i != k:
+           f = A[i][k]
+           for j in 0..5, j != k:  A[i][j] = sub(A[i][j], mul(f, A[k][j]))
+           A[i][k] = neg(mul(f, r))
+       A[k][k] = r
+
+The inverse is then stored in block floating point, one exponent a row. For
+row ``k``, ``E_k`` is the largest exponent of the row's non-zero elements,
+and each element becomes ``Hm[k][j] = (-1)^s * (m >> (E_k - e + 7))``, an s18
+integer (zero stays zero). A degenerate keyframe stores ``Hm = 0`` and
+``E_k = 0`` and sets the ``degenerate`` status bit, which stays set until the
+next keyframe switch.
+
+Configuration copy
+------------------
+
+When the core starts from the stopped state with ``run`` set it copies every
+configuration register and computes, for each camera,
+
+.. code-block:: text
+
+   P[i][j] = sat((sum_k X[i][k] * Rc[k][j]) >> 14, 18)      s18.12
+   p[i]    = sat((sum_k Rc[k][i] * tc[k]) >> 12, 18)         s18.14
+
+where ``X = [tc]x`` is ``[[0, -tc2, tc1], [tc2, 0, -tc0], [-tc1, tc0, 0]]``.
+``P`` serves the keyframe switch and ``p = Rc^T tc`` the warp derivation.
+
+Tracking arithmetic
+-------------------
+
+Camera warp
+~~~~~~~~~~~
+
+Before each iteration the top derives each camera's warp ``(Rw, tw)`` from
+the rig pose ``(R, t)``:
+
+.. code-block:: text
+
+   Q[i][j]  = sat((sum_k R[i][k] * Rc[j][k]) >> 14, 18)            s18.16, Q = R Rc^T
+   Rw[i][j] = sat((sum_k Rc[i][k] * Q[k][j]) >> 14, 18)            s18.16
+   d[i]     = sat(((t[i] << 16) - sum_k R[i][k] * p[k]) >> 16, 18)   s18.14
+   tw[i]    = sat(((tc[i] << 16) + sum_k Rc[i][k] * d[k]) >> 14, 18) s18.14
+
+The partition receives ``Rw``, ``tw``, the camera's ``fx, fy, cx, cy, ifx,
+ify`` and the Huber threshold ``HUBER`` in one warp message.
+
+Sample
+~~~~~~
+
+For each pixel row ``i`` a lane computes:
+
+.. code-block:: text
+
+   u0 = x << L
+   v0 = y << L
+   xn = sat((((u0 << 6) - cx) * ifx) >> 11, 18)                     s18.16
+   yn = sat((((v0 << 6) - cy) * ify) >> 11, 18)                     s18.16
+   X  = Rw00 * xn + Rw01 * yn + (Rw02 << 16) + ((rho * tw0) << 6)    .32
+   Y  = Rw10 * xn + Rw11 * yn + (Rw12 << 16) + ((rho * tw1) << 6)    .32
+   Z  = Rw20 * xn + Rw21 * yn + (Rw22 << 16) + ((rho * tw2) << 6)    .32
+
+The pixel is valid only if ``Z >= 2^30`` (a depth ratio of at least 0.25),
+``|X| < 2Z`` and ``|Y| < 2Z``. The perspective divide is then
+
+.. code-block:: text
+
+   xq = sign(X) * floor(((|X| >> 14) << 16) / (Z >> 14))             s18.16
+   yq = sign(Y) * floor(((|Y| >> 14) << 16) / (Z >> 14))             s18.16
+   uf = (fx * xq + (cx << 16)) >> (18 + L)                           1/16 pixel of level L
+   vf = (fy * yq + (cy << 16)) >> (18 + L)
+
+and the pixel stays valid only if ``0 <= uf < 16 (W_L - 1)`` and
+``0 <= vf < 16 (H_L - 1)``, with ``W_0 = 160``, ``H_0 = 120``, ``W_1 = 80``
+and ``H_1 = 60``. Its footprint is at ``X = uf >> 4``, ``Y = vf >> 4`` with
+weights ``a = uf mod 16`` and ``b = vf mod 16``. Texel ``(X + dx, Y + dy)``
+lies in tile ``base_L + ((Y + dy) >> 2) * TW_L + ((X + dx) >> 2)``, with
+``base_0 = 0``, ``base_1 = 1200``, ``TW_0 = 40`` and ``TW_1 = 20``, at byte
+``4 ((Y + dy) mod 4) + ((X + dx) mod 4)``.
+
+.. code-block:: text
+
+   I   = (16-a)(16-b) I00 + a (16-b) I10 + (16-a) b I01 + a b I11    u16.8
+   r   = I - (ref << 8)                                              s17.8
+   psi = min(max(r, -HUBER), HUBER)                                  s18.8
+   g_k += Jq_k * psi                       k = 0..5                  s42
+   cost += psi * r                                                   u48
+   count += 1
+
+Invalid pixels add nothing but take their slot in the lane. ``g_k`` wraps at
+42 bits, which 512 pixels never reach.
+
+Update
+~~~~~~
+
+When all four gradients of an iteration have arrived the top computes:
+
+.. code-block:: text
+
+   G_k  = g0_k + g1_k + g2_k + g3_k                                  s44
+   nG   = max(0, bitlength(max_k |G_k|) - 17)
+   Gm_k = G_k >> nG                                                  s18
+   S_k  = sum_j Hm[k][j] * Gm_j                                      exact
+   sh_k = E_k - 28 + nG - JAC_SHIFT + F_k,  F = (14, 14, 14, 16, 16, 16)
+   delta_k = sat(S_k << sh_k, 18)    if sh_k >= 0
+           = sat(S_k >> -sh_k, 18)   otherwise
+
+``delta_0..2`` is the translation ``v`` in s18.14 metres and ``delta_3..5``
+the rotation ``w`` in s18.16 radians. The inverse update is composed into the
+rig pose to first order, ``T <- T exp(-delta)``:
+
+.. code-block:: text
+
+   W       = [[0, -w2, w1], [w2, 0, -w0], [-w1, w0, 0]]
+   R'[i][j] = sat(((R[i][j] << 16) - sum_k R[i][k] * W[k][j]) >> 16, 18)
+   t'[i]    = sat(((t[i] << 16) - sum_k R[i][k] * v[k]) >> 16, 18)
+
+The rotation is not re-orthonormalized. The first-order step grows its scale
+by about ``|w|^2`` each iteration, which stays below 0.1% over a keyframe at
+the motion rates of a headset.
+
+The iteration's cost and count (the sums over the four partitions) are kept
+for the status registers.
+
+Cycle budget
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Bound
+   * - ``lane_rate``
+     - samples completed in the workload run, summed over partitions and
+       iterations, divided by ``LANES`` times the sum over partitions and
+       iterations of the sampling phase's cycles (from the partition's first
+       row read to its last accumulated sample)
+     - at least 0.8
+   * - ``iteration_cycles``
+     - the longest interval in the workload run between the first row reads of
+       two consecutive iterations of ``u_cam0``, with 512 pixels a camera
+     - at most 640
+   * - ``update_cycles``
+     - from the top's receipt of the last uplink beat of an iteration to the
+       first downlink write of the next iteration
+     - at most 100
+
+The testbench sees only the ports, so it measures the figures from port
+events as ``doc/interface.rst`` describes, and prints each as
+``FIGURE name value``.
+
+An iteration at one lane takes 512 sampling cycles plus the lane's latency
+(about 22 cycles from row read to accumulated sample), the uplink (7 beats and
+two register stages), the update (about 45 cycles to the first warp) and the
+downlink of one warp message and start command (4 beats), about 595 cycles
+for ``u_cam0``. The other cameras start up to 30 cycles later, and the update
+waits for the last of them, so the interval is about 620 cycles.
+
+From the warped coordinate to the registered sample a lane takes 6 cycles
+without conflicts: tile and bank address, grant and SRAM address issue, SRAM
+read, word select, interpolation, sample register. The warp ahead of it and
+the accumulation behind it are pipelined to one pixel a cycle.
+
+The keyframe switch takes about nine cycles a record on the eight
+multiply-accumulate units (67 products a record), 18,400 cycles for 2,048
+records, plus the inversion.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 0.94 ns in ``func``, 10 ns in ``shift``
+     - tracking, BIST, SRAMs
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``core_clk``
+     - register ring
+
+The modes are ``func`` (BIST included) and ``shift``. Every flip-flop has a
+synchronous reset or none. ``core_rst_n`` and ``ring_rst_n`` are
+asynchronous at the pins, synchronized by two flip-flops in their own domain
+at the top and registered once more in each partition.
+
+Registers live in the ring domain. The core copies them when it leaves the
+stopped state, and returns status as synchronized levels, with multi-bit
+status captured in the ring domain only while the synchronized ``stopped``
+level is set (the core changes that data only while it is not stopped).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``core_rst_n`` alone
+     - 8 ``core_clk`` cycles
+     - clears the keyframe, the frame states, the record store state, the
+       pose output register and BIST. Every ready is low during the reset.
+       Afterwards the record store waits for a header beat and each partition
+       discards beats through its next ``cam_last``. If ``run`` is still set
+       the core copies the configuration again.
+   * - ``ring_rst_n`` alone
+     - 4 ``ring_clk`` cycles
+     - clears ``run``, the pending BIST request and the ring parsers. The
+       core finishes the frame it is tracking and stops. Configuration
+       registers are not reset and keep their values. A packet cut by the
+       reset is lost, and a packet whose header arrives in the first cycle
+       after the reset ends is parsed whole.
+   * - both
+     - each its own
+     - both effects
+
+The lengths cover the two synchronizer stages, the partition's extra stage
+and one cycle of synchronous reset in every domain, with margin for a
+``ring_clk`` edge that falls between ``core_clk`` edges.
+
+BIST
+~~~~
+
+BIST is started by writing 1 to ``CONTROL.bist`` while ``run`` is low and the
+core is stopped. The top then holds ``rec_ready`` and every ``camN_ready``
+low, starts each partition's BIST over the downlink and runs its own. Every
+level runs March C- (10 operations a word) on all its SRAMs in parallel:
+about 2,600 cycles in a partition and 20,500 at the top. At the end the top
+clears the keyframe, the frame states and the record store state, exactly as
+a core reset does, and sets ``bist_done``. Each level's result is read from
+its own ring node.
+
+Scan
+~~~~
+
+Full scan uses separate chains for each clock domain and stitches them inside
+each level: three ``core_clk`` chains and one ``ring_clk`` chain in each
+partition, two ``core_clk`` chains and one ``ring_clk`` chain in the top.
+Every clock gate's test enable is ``scan_en``. No chain ends on a
+synchronizer's first stage.
+
+Floorplan
+---------
+
+The die is a 4:3 rectangle, long side south. The partitions stand in two
+rows of two, all in orientation R0, with a 12 um channel between the rows (H)
+and two 12 um vertical channels, C1 between the partition columns and C2 east
+of them. The top's own region is a column east of C2 that holds the two
+record SRAMs side by side in its north half, pins facing each other, and the
+top's logic in its south half above the record and pose pins.
+
+.. code-block:: text
+
+   +---------+----+---------+----+--------+
+   |         |    |         |    | record |
+   | u_cam1  |    | u_cam3  |    | SRAMs  |
+   |         | C1 |         | C2 |        |
+   +---------+    +---------+    +--------+
+   |  H                          |  top   |
+   +---------+    +---------+    | logic  |
+   |         |    |         |    |        |
+   | u_cam0  |    | u_cam2  |    |        |
+   +---------+----+---------+----+--------+
+      cam0    cam1   cam2    cam3  rec pose
+
+Partition size
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - cells (estimate)
+     - 28,000 at 0.14 um2 = 3,920 um2
+   * - SRAMs
+     - 8 x 16.72 x 84.0 um = 11,236 um2
+   * - area at 53% starting utilization
+     - (3,920 + 11,236) / 0.53 = 28,600 um2
+   * - outline
+     - about 179 x 160 um
+
+The eight SRAMs form one row along the north edge, in mirrored pairs with
+their pins facing a shared pin channel, so the row takes 8 x 16.72 um plus
+four channels. The lanes, arbiter and crossbar fill the band below.
+
+Die size
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - width
+     - 2 x 179 (partitions) + 12 (C1) + 12 (C2) + 61 (column) = 443 um
+   * - height
+     - 2 x 160 (partitions) + 12 (H) = 332 um
+   * - aspect
+     - 443 / 332 = 1.33
+
+The record SRAMs (20.33 x 166.6 um each) stand side by side in the column's
+north half.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the registers. Every partition
+port is registered inside the partition next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - At the die pin
+     - Top wire
+     - Inside the partition
+   * - feature streams (``camN_*``)
+     - 420 ps input, 420 ps output
+     - about 200 ps up a channel for ``u_cam1`` and ``u_cam3``
+     - 290 ps
+   * - downlink, uplink (``dl_*``, ``ul_*``)
+     - internal
+     - registered at both ends
+     - 376 ps (40% of the period) each way
+   * - ring (``ring_*``)
+     - 5.0 ns each way
+     - a register in each node
+     - 5.0 ns each way
+
+A 40% partition budget on ``cam_ready`` would leave 116 ps inside the
+partition against about 123 ps for a scan flip-flop and a buffer at SS with
+OCV, so the stream ports are budgeted from the wire: the top's wire up a
+channel takes about 200 ps of the die pin's 420 ps, which leaves about 290 ps
+inside the partition with margin.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The core clock enters on the west edge at the mouth of H. Its trunk runs
+along H with one branch to each partition's clock pin and one to the column,
+balanced against the partitions' own insertion delay. Inside ``trk_cam`` the
+SRAM clock pins hang on the register tree. ``ring_clk`` has its own tree.
+
+Power and IR
+------------
+
+Each partition has M1 and M2 rails and M5 and M6 straps, with M5 straps over
+its SRAMs' M4 pins, and its supply pins are its M6 straps. The top owns M7,
+M8 and M9 over the whole die, its own rails and straps in the channels and
+the column, and drops via stacks onto the partitions' M6 pins. Supply enters
+only at the bumps, a 50 um array in a VDD and VSS checkerboard from
+(25, 25) um, modeled as 16 um square pads clipped at the die edge, whose
+footprint feeds the M9 straps under it.
+
+The limit is 3% of the supply per rail at 1.25 times peak power. Static drop
+is linear in current, so at peak power the levels get 0.5% (``trk_cam``) and
+1.9% (``seoul_trk``), 2.4% together, and 2.4% x 1.25 = 3.0%. For IR each
+``fakeram_256x128`` draws 2.0 mW and each ``fakeram7_2048x39`` 1.4 mW.
+
+Peak power is taken from a window of the workload run in which every lane of
+every partition samples each cycle and the record port accepts a record each
+cycle. The testbench prints the window as ``FIGURE power_from_ns`` and
+``FIGURE power_to_ns``: it starts 100 ``core_clk`` cycles after the last of
+the four ``camN_ready`` falls at the end of a frame load and lasts 350 cycles,
+which lies inside the first iteration's sampling phase of every partition.
+
+Timing and Vt
+-------------
+
+Setup is closed at SS (0.63 V, 100 C) with 28 ps of uncertainty and 5% OCV,
+hold at FF with 8 ps. The SRAMs have only a typical view, so they carry a 10%
+derate and their figures are estimates. Synthesis uses LVT and RVT, and
+repair may use SLVT up to 32% of cells. After closure, cells off the critical
+paths are moved to a higher Vt by slack, and the multiply arrays are kept
+balanced and registered on both sides to limit glitch power. Both follow
+*Leakage and Dynamic Glitch Power Minimization Using Integer Linear
+Programming for Vth Assignment and Path Balancing* (Lu and Agrawal), section
+3.1 on high-Vth assignment off the critical path and section 3.2 on balancing
+path delays against glitches.
