@@ -263,15 +263,15 @@ least significant first.
 
 Every node delays the stream by one ``ring_clk`` cycle and decrements a
 non-zero hop count. The node at which the count reaches zero acts: a read
-replaces the four data bytes with the register's value, sampled once when
-the address byte arrives, and a write is applied after its last data byte if
+replaces the four data bytes with the register's value, sampled once in the
+cycle after the address byte arrives, and a write is applied after its last data byte if
 the register accepts it. A header with a zero count passes unchanged. The
 top adds two more delay stages ahead of its node, so a packet takes
 ``hop + 2`` cycles to reach its node and ``7`` cycles from ``ring_in`` to
 ``ring_out``. A refused write changes nothing and leaves no mark on the
-packet. Bytes after a header are always taken as the rest of its packet, so
-software must send whole packets and leave at least one idle byte between
-them.
+packet. The five bytes after a header are always taken as the rest of its
+packet, so software must send whole packets. Packets may follow each other
+without idle bytes.
 
 Registers of seoul_trk
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -436,7 +436,7 @@ Conflicts and their outcome
        a cycle
    * - ring read and write of one register
      - the ring delivers packets one at a time, so they are applied in ring
-       order. A read returns the value at its address byte, never a mix
+       order. A read returns the value of one cycle, never a mix
    * - ring read of a register that the core updates
      - held registers change only while the qualifying level is clear, so a
        read returns the old or the new value, never a mix; which one is free

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and who had only the requirements and the plan. Each finding below is a case
+worked through the plan that fails, with its severity, the fix taken into the
+specification and the test or run that covers it. Findings S1 to S5 come from
+a second reading of the plan and the requirements. Bench runs are named as in
+``tb/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With two lanes that retry a whole footprint, two footprints want
+       different words of one bank in about 37% of cycles, so a lane
+       completes about 0.77 samples a cycle.
+     - high
+     - Each lane has a two-entry issue window and issues the older waiting
+       pixel whose banks are free. Two lanes are kept only if the workload
+       shows a lane rate of at least 0.8.
+     - ``workload`` prints ``FIGURE lane_rate``, held to 0.8 by sign-off;
+       ``conflicts`` checks results under an adversarial pixel order.
+   * - R2
+     - At one lane an iteration took 512 + 13 + 5 + 128 = 658 cycles, over
+       640, and the lane rate's divisor was open to a factor of four.
+     - medium
+     - The divisor is written out. The inverse Hessian is stored at the
+       switch, the update runs on eight multiply-accumulate units, and the
+       first camera's warp is sent first.
+     - ``workload`` prints ``FIGURE iteration_cycles`` (at most 640, held by
+       sign-off) and ``FIGURE update_cycles``.
+   * - R3
+     - After a keyframe switch nothing re-bases the rig pose, and a pose
+       written over the ring can tear.
+     - medium
+     - The keyframe carries its initial rig pose in three header beats,
+       applied at the end of the switch.
+     - ``keyframes`` (two keyframes at different poses against the model).
+   * - R4
+     - A Jacobian unit at one record every four cycles needs at least 15
+       multipliers that idle outside a switch.
+     - medium
+     - One arithmetic unit of eight multiply-accumulate units serves the
+       switch (about nine cycles a record) and the update.
+     - Cell count of the top at the first synthesis (``runs/``).
+   * - R5
+     - A pose read from the live rig pose changes under ``pose_valid`` when
+       ``pose_ready`` stays low.
+     - low
+     - A pose output register. The next frame waits while it is full.
+     - ``pose_stall``.
+   * - R6
+     - A per-write synchronizer from ring to core replays or loses a write
+       after a reset of one domain, and a long extrinsic write tears during
+       an iteration.
+     - high
+     - Registers in the ring domain, writable only while stopped. The core
+       copies the whole set when it leaves the stopped state. Status returns
+       as synchronized levels with held data.
+     - ``reset_core``, ``reset_ring``, ``reset_both`` and ``registers``;
+       crossings listed in the sign-off configuration.
+   * - R7
+     - The stream had no frame marker, so a core reset in mid-frame mixes
+       tiles for good, and records after a mid-keyframe reset look like a
+       keyframe.
+     - high
+     - ``camN_last`` on each stream, discard after reset, and a frame whose
+       ``last`` is not beat 2,999 is dropped.
+     - ``reset_core`` (mid-frame, mid-keyframe) and ``frames`` (short and
+       long frame).
+   * - R8
+     - BIST started from a partition's node while a keyframe is active leaves
+       a test pattern in its row banks, and BIST collides with tracking.
+     - medium
+     - BIST starts only from the top's control register while stopped. The
+       top holds every ready low, starts the partitions over the downlink and
+       clears the keyframe, frame and record store states at the end.
+     - ``bist`` (all 34 SRAMs, refused while running, tracking after BIST).
+   * - R9
+     - The first ring packet after the ring reset is sampled while the parser
+       is still held, so its header is lost.
+     - medium
+     - Two unreset delay stages ahead of the top's parser, equal to the
+       synchronizer latency. Operation codes are non-zero.
+     - ``reset_ring`` (a packet in the first cycle after the reset).
+   * - R10
+     - A keyframe of fewer than six independent rows gives a zero pivot, and
+       every update divides by it.
+     - medium
+     - A damping register, a pivot floor that gives a zero inverse, and a
+       ``degenerate`` status bit.
+     - ``small_keyframes`` (1 and 5 records, one camera).
+   * - R11
+     - A 40% budget on the stream ports leaves ``cam_ready`` 116 ps inside the
+       partition, against about 123 ps needed.
+     - medium
+     - Stream ports budgeted from the real wire: about 200 ps in the top,
+       290 ps in the partition.
+     - Flat timing across the hierarchy on the routed design (not run yet).
+   * - R12
+     - Two partition rows and H need 332 um against a 331 um die, and the
+       north row of bumps overhangs the die.
+     - low
+     - Die about 443 x 332 um. Pads are clipped at the die edge in the IR
+       model.
+     - Floorplan check in CI and the IR run at the top.
+   * - S1
+     - Three cameras hold frame 7 when the fourth is reset at beat 2,000.
+       Each discards to its next ``last``, so the top tracks frames 9, 9, 9
+       and 8 from then on.
+     - high
+     - A frame number (``camN_frame``) with each ``last``. The top tracks
+       only frames of equal number and releases older frames.
+     - ``frames`` (camera 3 one frame behind) and ``reset_core``.
+   * - S2
+     - ``run`` low does not mean the core has stopped, so BIST or new
+       settings written 60 ns after clearing ``run`` hit a frame in progress.
+     - high
+     - A synchronized ``stopped`` status. Configuration writes, BIST and
+       setting ``run`` are accepted only while ``stopped`` is set.
+     - ``registers`` and ``bist`` (writes refused until stopped).
+   * - S3
+     - A keyframe switch just before or after a frame starts decides which
+       keyframe the pose refers to, and the pose port does not say.
+     - medium
+     - A keyframe tag in header beat 0, shown on ``pose_tag`` with each pose.
+     - ``workload`` and ``keyframes`` check the tag of every pose.
+   * - S4
+     - The record store discarded through the first ``rec_last`` after
+       reset, which drops the first good keyframe, and a keyframe cut by
+       BIST was accepted without its header.
+     - high
+     - After reset or BIST the store discards only until a header beat, and
+       a keyframe must begin with exactly three header beats.
+     - ``reset_core`` and ``bist`` (first keyframe kept, cut keyframe
+       rejected), ``keyframes`` (two header beats only).
+   * - S5
+     - The sustained workload averages lane activity over loads and updates,
+       about 47% of the required peak even at 1.25 times.
+     - high
+     - A power window inside the sampling phase, in which every lane samples
+       and a record is accepted each cycle, gives the activity for IR at both
+       levels.
+     - ``workload`` prints the window, which the sign-off configuration
+       names as its power window.
+
+The reviewers confirmed the memory layout (1,500 tiles, 250 words a bank,
+four distinct banks for every footprint on both maps), the partition area at
+53%, the south-edge pin pitch, the track counts in H, C1 and C2, the
+arbitration and SRAM address cycle, the SRAM read path and the 0.5% and 1.9%
+IR split.
