@@ -51,11 +51,18 @@ Frame synchronization
 
 All four maps of a tracked frame must come from the same instant. When all
 four partitions hold frames and their numbers differ, the top releases every
-partition whose frame is older than the newest one held, and those partitions
-load their next frame. Frame numbers are compared modulo 256: frame ``f`` is
-older than ``g`` when ``(g - f) mod 256`` lies between 1 and 127. A dropped
-frame or a reset therefore costs at most the frames needed to realign the
-streams. While no keyframe is active, or ``run`` is low, held frames wait.
+partition whose frame is older than any other frame held, and those
+partitions load their next frame. Frame numbers are compared modulo 256:
+frame ``f`` is older than ``g`` when ``(g - f) mod 256`` lies between 1 and
+128. Of two different numbers at least one is then older, so a release always
+follows, and numbers 128 apart release both. A dropped frame or a reset
+therefore costs at most the frames needed to realign the streams.
+Realignment takes place whenever all four partitions hold frames. Frames of
+equal number wait while no keyframe is active or ``run`` is low.
+
+A partition discards beats through the next ``cam_last`` after a reset, so
+the first frame after power-up is discarded unless the source begins with a
+single beat marked ``cam_last``, which ends the discard at once.
 
 Keyframe acceptance
 ~~~~~~~~~~~~~~~~~~~
