@@ -379,12 +379,13 @@ The pixel is valid only if ``Z >= 2^30`` (a depth ratio of at least 0.25),
 
 .. code-block:: text
 
-   xq = sign(X) * floor(((|X| >> 14) << 16) / (Z >> 14))             s18.16
-   yq = sign(Y) * floor(((|Y| >> 14) << 16) / (Z >> 14))             s18.16
+   xq = sign(X) * floor(((|X| >> 14) << 16) / (Z >> 14))             s19.16
+   yq = sign(Y) * floor(((|Y| >> 14) << 16) / (Z >> 14))             s19.16
    uf = (fx * xq + (cx << 16)) >> (18 + L)                           1/16 pixel of level L
    vf = (fy * yq + (cy << 16)) >> (18 + L)
 
-and the pixel stays valid only if ``0 <= uf < 16 (W_L - 1)`` and
+The shifts ahead of the divide can make ``|xq|`` reach ``2^17 + 1``, so it
+is not saturated. The pixel stays valid only if ``0 <= uf < 16 (W_L - 1)`` and
 ``0 <= vf < 16 (H_L - 1)``, with ``W_0 = 160``, ``H_0 = 120``, ``W_1 = 80``
 and ``H_1 = 60``. Its footprint is at ``X = uf >> 4``, ``Y = vf >> 4`` with
 weights ``a = uf mod 16`` and ``b = vf mod 16``. Texel ``(X + dx, Y + dy)``
@@ -465,15 +466,16 @@ events as ``doc/interface.rst`` describes, and prints each as
 ``FIGURE name value``.
 
 An iteration at one lane takes 512 sampling cycles plus the lane's latency
-(about 22 cycles from row read to accumulated sample), the uplink (7 beats and
+(24 cycles from row read to accumulated sample), the uplink (7 beats and
 two register stages), the update (about 45 cycles to the first warp) and the
-downlink of one warp message and start command (4 beats), about 595 cycles
+downlink of one warp message and start command (4 beats), about 597 cycles
 for ``u_cam0``. The other cameras start up to 30 cycles later, and the update
-waits for the last of them, so the interval is about 620 cycles.
+waits for the last of them, so the interval is about 625 cycles.
 
-From the warped coordinate to the registered sample a lane takes 6 cycles
-without conflicts: tile and bank address, grant and SRAM address issue, SRAM
-read, word select, interpolation, sample register. The warp ahead of it and
+From the warped coordinate to the registered sample a lane takes 5 cycles
+without conflicts, within the 6 allowed: tile and bank address, grant and
+SRAM address issue, SRAM read with word and byte select, interpolation, and
+residual and Huber clamp into the sample register. The warp ahead of it and
 the accumulation behind it are pipelined to one pixel a cycle.
 
 The keyframe switch takes about nine cycles a record on the eight
