@@ -465,10 +465,12 @@ Conflicts and their outcome
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset: every
-ready and ``pose_valid`` is low from the first ``core_clk`` edge at which
-``core_rst_n`` is seen low until the reset has been released in every
-partition. ``ring_out`` carries the delayed ``ring_in`` stream during a ring
+No port accepts a transfer while the logic behind it is in reset. The pin
+reset passes two synchronizer stages and one more register in each level,
+so every ready and ``pose_valid`` falls at the third rising edge of
+``core_clk`` at which ``core_rst_n`` is low, the edge at which the logic
+behind the ports enters reset, and stays low until the reset has been
+released in every partition. ``ring_out`` carries the delayed ``ring_in`` stream during a ring
 reset, unmodified, because the nodes' parsers are held idle.
 
 .. list-table::
@@ -490,6 +492,5 @@ reset, unmodified, because the nodes' parsers are held idle.
        whose header arrives in the first cycle after the release is parsed
        whole
 
-The first beat that a port can accept after ``core_rst_n`` rises is offered
-with ready high in the fourth ``core_clk`` cycle after the rise at the
-latest.
+After ``core_rst_n`` rises, ``rec_ready`` rises in the third and each
+``camN_ready`` in the fourth ``core_clk`` cycle.
