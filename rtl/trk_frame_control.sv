@@ -126,6 +126,9 @@ module trk_frame_control (
           if (warps_done) begin
             state <= final_update ? FINISH : GATHER;
             bank_free <= 1'b1;
+          end else if (warp_valid) begin
+            // the update reads the gradients only in its first cycles, before any warp beat
+            bank_free <= 1'b1;
           end
         end
         GATHER: begin
