@@ -478,9 +478,13 @@ SRAM address issue, SRAM read with word and byte select, interpolation, and
 residual and Huber clamp into the sample register. The warp ahead of it and
 the accumulation behind it are pipelined to one pixel a cycle.
 
-The keyframe switch takes about nine cycles a record on the eight
-multiply-accumulate units (67 products a record), 18,400 cycles for 2,048
-records, plus the inversion.
+The keyframe switch reads the store camera by camera and takes nine cycles
+a record on the eight multiply-accumulate units (67 products a record), with
+about 46 cycles more at each change of camera, so 2,048 records take about
+18,600 cycles. The inversion then takes about 3,300 cycles, so a full switch
+takes about 21,900. During tracking the update derives camera 0's warp 45
+cycles after the last gradient arrives, and each further camera's 10 cycles
+later.
 
 Clocks, resets and modes
 ------------------------
