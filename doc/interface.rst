@@ -210,10 +210,15 @@ A beat is taken by every partition whose valid is high.
      - none
 
 A start samples rows 0 to ``n - 1`` with the warp last written and returns
-one gradient message. It is taken only while the partition holds a frame
-and is not sampling, and is ignored otherwise. A release drops the held
-frame, and the partition accepts the next frame. Other addresses are
-ignored.
+one gradient message. It is taken only while the partition holds a frame,
+is not sampling and has sent its previous gradient message, and is ignored
+otherwise. A count above 512 is taken as 512. Warp beats that arrive while
+the partition samples are dropped, so the warp stays fixed from start to
+the gradient. A release drops the held frame, and the partition accepts the
+next frame; a release while sampling takes effect when sampling ends, and a
+release with no frame held is ignored. A BIST command is ignored while the
+partition samples or runs BIST, and row writes during BIST are lost. Other
+addresses are ignored.
 
 Uplink
 ~~~~~~
@@ -401,10 +406,15 @@ All are read only, and writes are ignored.
      - 15:0 the longest interval between the first row reads of two
        consecutive iterations of one frame
 
-``quiet`` is set while the partition does not sample. ``SAMPLES``,
-``SAMPLE_CYCLES`` and ``ITERATION_MAX`` change only at the end of a sampling
-phase and are captured in the ring domain while ``quiet`` is set.
-``BIST_FAIL`` is captured while ``bist_done`` is set.
+``quiet`` is set while the partition does not sample. ``SAMPLES`` (every
+pixel processed, valid or not), ``SAMPLE_CYCLES`` (from the first row read to
+the last accumulated sample) and ``ITERATION_MAX`` change only at the end of
+a sampling phase, at least 64 ``core_clk`` cycles after ``quiet`` falls, and
+are captured in the ring domain while ``quiet`` is set. ``ITERATION_MAX``
+starts a new chain of intervals with each held frame. ``BIST_FAIL`` is
+captured while ``bist_done`` is set and keeps the last result through a core
+reset. ``frame_dropped`` is cleared only by a core reset. BIST clears no
+counter.
 
 Measured figures
 ~~~~~~~~~~~~~~~~
