@@ -358,8 +358,10 @@ camera 1, and so on. Unmapped addresses read 0 and ignore writes.
 
 Configuration registers and the ``run`` and ``bist`` bits are written only
 while ``run`` is low and ``stopped`` is set (as seen in the ring domain);
-other writes to them are refused. Writing ``run = 0`` is always accepted. A
-write that sets both ``run`` and ``bist`` is refused. Configuration
+other writes to them are refused. Writing ``run = 0`` is always accepted,
+and a ``CONTROL`` write of ``bist = 1`` while ``run`` is set clears ``run``
+and refuses the BIST request. A write that sets both ``run`` and ``bist`` is
+refused, and so is ``run = 1`` while a BIST request is pending. Configuration
 registers have no reset and keep their values through a ring reset, so
 software must write them all before the first ``run``.
 
@@ -372,8 +374,11 @@ Registers marked held are captured in the ring domain only while
 ``stopped`` is set, so they show the state at the last stop. ``STATUS`` bits
 1 to 7 are synchronized levels. ``keyframe_rejected`` and
 ``frame_realigned`` stay set until a core reset, ``degenerate`` until the
-next keyframe switch, ``bist_done`` and ``bist_fail`` until the next BIST or
-core reset.
+next keyframe switch or core reset, ``bist_done`` and ``bist_fail`` until the
+next BIST or core reset. ``bist_fail`` is set when any SRAM of the top or of
+a partition failed. The held data is cleared 64 ``core_clk`` cycles after a
+core reset, before ``stopped`` rises, so the ring never captures it while it
+changes. ``UPDATE_MAX`` saturates at 32,768.
 
 Registers of trk_cam
 ~~~~~~~~~~~~~~~~~~~~
