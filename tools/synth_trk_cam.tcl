@@ -1,0 +1,30 @@
+# gatesyn tools/synth_trk_cam.tcl OUT_DIR SDC RTL_FILES..
+lassign $argv out sdc
+set sources [lrange $argv 2 end]
+file mkdir $out
+set_thread_count $::env(SYNTH_THREADS)
+
+# libraries at SS, LVT and RVT, SRAMs last
+source flow/kit.tcl
+foreach lib [kit_libs SS] {
+    read_liberty $lib
+}
+# the kit bars every clock gate, so the one that the RTL instantiates is freed again
+set_dont_use $dont_use_cells
+unset_dont_use ICGx1_ASAP7_75t_R
+
+# registers as written, so that sign-off pairs them with the RTL
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top trk_cam $sources
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize -stages $out/stages
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+report_estimate > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
+write_register_record $out/registers.tsv
+write_netlist $out/netlist.v

@@ -1,0 +1,22 @@
+# tools and pinned thread counts
+SYNTH_THREADS = 8
+PNR_THREADS = 8
+SIM_THREADS = 4
+EQUIV_THREADS = 8
+
+SYNTH = TMPDIR=/tmp SYNTH_THREADS=$(SYNTH_THREADS) gatesyn
+PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
+SIM = poppy sim --threads $(SIM_THREADS)
+EQUIV = eqcheck
+
+# synthesis: $(call synthesize,LEVEL,OUT_DIR,SDC,PARTITION_LIB,RTL_FILES)
+synthesize = PARTITION_LIB=$(4) $(SYNTH) tools/synth_$(1).tcl $(2) $(3) $(5) > $(2)/synth.log 2>&1 \
+	|| { tail -20 $(2)/synth.log; exit 1; }
+
+# simulation: $(call simulate,FILE_LIST,BENCH_TOP,PLUSARGS,LOG)
+simulate = $(SIM) -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1 && grep -q 'BENCH PASS' $(4) \
+	|| { tail -20 $(4); exit 1; }
+
+# equivalence of a netlist with the RTL:
+# $(call prove,TOP,NETLIST,WORK_DIR,BLACK_BOXES,STAGES_DIR,SCAN,RTL_FILES)
+prove = EQUIV_THREADS=$(EQUIV_THREADS) tools/prove.sh $(1) $(2) $(3) "$(4)" "$(5)" "$(6)" $(7)
