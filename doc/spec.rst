@@ -628,7 +628,10 @@ Port budgets
 ~~~~~~~~~~~~
 
 Budgets count from the mean clock arrival at the registers. Every partition
-port is registered inside the partition next to its pin.
+port is registered inside the partition next to its pin. The partition's
+constraints set the top's share as the port delay (620 ps on ``cam_*``, 376
+ps on ``dl_*`` and ``ul_*``), and the figure inside is what remains of the
+period after the 28 ps of uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -640,11 +643,11 @@ port is registered inside the partition next to its pin.
    * - feature streams (``camN_*``)
      - 420 ps input, 420 ps output
      - about 200 ps up a channel for ``u_cam1`` and ``u_cam3``
-     - 290 ps
+     - 292 ps (940 - 420 - 200 - 28 of uncertainty)
    * - downlink, uplink (``dl_*``, ``ul_*``)
      - internal
-     - registered at both ends
-     - 376 ps (40% of the period) each way
+     - 376 ps (40% of the period) each way, registered at both ends
+     - 536 ps
    * - ring (``ring_*``)
      - 5.0 ns each way
      - a register in each node

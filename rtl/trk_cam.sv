@@ -379,6 +379,17 @@ module trk_cam #(
     .iteration_max (iteration_max)
   );
 
+  // busy is an OR of two BIST states, so it is registered before it crosses
+  logic bist_busy_level;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_q) begin
+      bist_busy_level <= 1'b0;
+    end else begin
+      bist_busy_level <= bist_busy;
+    end
+  end
+
   // ring domain registers
   trk_cam_registers #(
     .LANES (LANES)
@@ -388,7 +399,7 @@ module trk_cam #(
     .scan_en            (scan_en),
     .ring_in            (ring_in),
     .ring_out           (ring_out),
-    .core_bist_busy     (bist_busy),
+    .core_bist_busy     (bist_busy_level),
     .core_bist_done     (bist_done),
     .core_frame_dropped (frame_dropped),
     .core_quiet         (quiet),

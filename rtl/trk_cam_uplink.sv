@@ -103,7 +103,7 @@ module trk_cam_uplink (
         if (send_beat == GRADIENT_LAST) begin
           send_data = {KIND_TOTAL, 2'd0, count, cost};
         end else begin
-          send_data = {KIND_GRADIENT, 18'd0, gradient[send_beat]};
+          send_data = {KIND_GRADIENT, 18'd0, gradient[send_beat > 3'd5 ? 3'd5 : send_beat]};
         end
       end
       default: begin

@@ -78,9 +78,10 @@ module trk_inverter
     endcase
   end
 
-  assign head = heads[walked];
+  // indices 6 and 7 never address a row; clamp them so no read leaves the array
+  assign head = heads[walked > 3'd5 ? 3'd5 : walked];
   assign head_float = head[34:0];
-  assign pivot_float = heads[pivot][34:0];
+  assign pivot_float = heads[pivot > 3'd5 ? 3'd5 : pivot][34:0];
 
   // held values
   logic          hold_clk;

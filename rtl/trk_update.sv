@@ -78,7 +78,7 @@ module trk_update
   always_comb begin
     total = '0;
     for (int p = 0; p < 4; p++) begin
-      total += 44'($signed(gradients[p][element]));
+      total += 44'($signed(gradients[p][element > 3'd5 ? 3'd5 : element]));
     end
   end
 
