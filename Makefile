@@ -1,0 +1,91 @@
+include tools/tools.mk
+-include flow/flow.mk
+-include model/Makefile.inc
+
+LEVELS = trk_cam seoul_trk
+PERIOD_NS = 0.94
+BENCH_TOP = tb_seoul_trk
+
+design = python3 scripts/design_files.py get designs/$(1).json $(2)
+rtl = $(shell $(call design,$(1),files))
+
+.DELETE_ON_ERROR:
+.PHONY: all designs check-designs synth equivalence sim flow signoff $(addprefix signoff-,$(LEVELS)) \
+	ci ci-function ci-early ci-equivalence FORCE
+
+all: synth
+
+# file lists of the designs
+designs:
+	python3 scripts/design_files.py update $(foreach level,$(LEVELS),designs/$(level).json)
+
+check-designs:
+	python3 scripts/design_files.py check $(foreach level,$(LEVELS),designs/$(level).json)
+
+# synthesis
+# Each level is synthesized again when the content of its inputs changes (scripts/stamp). The top
+# reads the partition's timing view; with PARTITION_LIB= it takes the partition as a black box.
+PARTITION_LIB ?= build/trk_cam/views/trk_cam_slow.lib
+
+synth: $(foreach level,$(LEVELS),build/$(level)/synth/netlist.v)
+
+synth_inputs = tools/synth_$(1).tcl tools/tools.mk flow/kit.tcl constraints/$(1)_func.sdc designs/$(1).json $(call rtl,$(1))
+
+build/trk_cam/synth/inputs.sig: FORCE
+	@scripts/stamp $@ $(call synth_inputs,trk_cam)
+
+build/seoul_trk/synth/inputs.sig: FORCE | $(PARTITION_LIB)
+	@scripts/stamp $@ $(call synth_inputs,seoul_trk) $(PARTITION_LIB)
+
+build/%/synth/netlist.v: build/%/synth/inputs.sig
+	rm -f $@
+	$(call synthesize,$*,$(@D),constraints/$*_func.sdc,$(if $(filter seoul_trk,$*),$(PARTITION_LIB)),$(call rtl,$*))
+
+# each synthesized netlist against its RTL
+equivalence: synth
+	$(call prove,trk_cam,build/trk_cam/synth/netlist.v,build/trk_cam/equivalence/synth,,build/trk_cam/synth/stages,,$(call rtl,trk_cam))
+	$(call prove,seoul_trk,build/seoul_trk/synth/netlist.v,build/seoul_trk/equivalence/synth,trk_cam,build/seoul_trk/synth/stages,,$(call rtl,seoul_trk))
+
+# testbench runs on the RTL, with the SRAM models of tb/models and the kit's clock gate model
+KIT_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+sim:
+	@mkdir -p build/sim
+	@{ $(call design,seoul_trk,files); ls tb/models/*.v $(KIT_CELL_MODELS); $(call design,seoul_trk,bench.files); } > build/sim/files.f
+	@$(call design,seoul_trk,bench.plusargs) | while read -r run; do \
+		log=build/sim/$$(echo "$$run" | tr -c 'A-Za-z0-9=.,\n' '_').log; \
+		echo "$$run"; \
+		$(call simulate,build/sim/files.f,$(BENCH_TOP),$$run +period_ns=$(PERIOD_NS),$$log) || exit 1; \
+	done
+
+# layout, by the rules of flow/flow.mk
+flow: place views
+
+# sign-off of every level, the partition first
+signoff: $(addprefix signoff-,$(LEVELS))
+
+signoff-trk_cam: build/trk_cam/synth/netlist.v build/trk_cam/6_final.def build/trk_cam/6_final.gds
+	signoff run signoff/trk_cam.toml
+
+signoff-seoul_trk: signoff-trk_cam build/seoul_trk/synth/netlist.v build/seoul_trk/6_final.def build/seoul_trk/6_final.gds
+	signoff run signoff/seoul_trk.toml
+
+# continuous integration
+# The partition is laid out through global placement, its constraints are checked there and the
+# top's on its netlist, and the placed netlist is proved equal to the RTL.
+CI_CHECKS = lock,design,bench
+CI_PLACED = build/trk_cam/3_place_gp
+
+ci: check-designs ci-function ci-early ci-equivalence
+
+ci-function:
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only $(CI_CHECKS) &&) true
+
+ci-early: $(CI_PLACED).def build/seoul_trk/synth/netlist.v
+	signoff run signoff/trk_cam.toml --early $(CI_PLACED).def
+	signoff run signoff/seoul_trk.toml --early build/seoul_trk/synth/netlist.v
+
+ci-equivalence: $(CI_PLACED).v build/trk_cam/synth/netlist.v
+	$(call prove,trk_cam,$(CI_PLACED).v,build/trk_cam/equivalence/placed,,build/trk_cam/synth/stages,scan,$(call rtl,trk_cam))
+
+FORCE:
