@@ -1,0 +1,179 @@
+# A stage runs again when the content of its inputs changes (scripts/stamp), and reads the last stage's database.
+
+FLOW_BUILD ?= build
+NETLIST_trk_cam ?= $(FLOW_BUILD)/trk_cam/synth/netlist.v
+NETLIST_seoul_trk ?= $(FLOW_BUILD)/seoul_trk/synth/netlist.v
+SDC_trk_cam ?= constraints/trk_cam_func.sdc
+SDC_seoul_trk ?= constraints/seoul_trk_func.sdc
+
+SETTINGS_trk_cam := flow/trk_cam/settings.tcl flow/common.tcl flow/kit.tcl
+SETTINGS_seoul_trk := flow/seoul_trk/settings.tcl flow/common.tcl flow/kit.tcl
+VIEWS := $(FLOW_BUILD)/trk_cam/views
+PARTITION_VIEWS := $(VIEWS)/trk_cam.lef $(VIEWS)/trk_cam_slow.lib $(VIEWS)/trk_cam_fast.lib $(VIEWS)/trk_cam_typical.lib
+
+# $(call run_stage,LEVEL,STAGE,SCRIPT[,ENVIRONMENT])
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	@echo "layout: $(1) $(2)"
+	@LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) $(4) \
+	  /usr/bin/time -f "runtime %e s, peak memory %M kB" -o $(FLOW_BUILD)/$(1)/logs/$(2).time \
+	  $(PNR) $(3) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@cat $(FLOW_BUILD)/$(1)/logs/$(2).time
+endef
+
+stamp = @scripts/stamp $@ $(filter-out FORCE,$^)
+
+.PHONY: floorplan place views ir bumps pictures check-floorplan check-floorplan-bad check-gates check-gates-bad FORCE
+floorplan: $(FLOW_BUILD)/trk_cam/2_floorplan.odb $(FLOW_BUILD)/seoul_trk/2_floorplan.odb
+place: $(FLOW_BUILD)/trk_cam/3_place.odb $(FLOW_BUILD)/seoul_trk/3_place.odb
+views: $(PARTITION_VIEWS)
+FORCE:
+
+# partition
+$(FLOW_BUILD)/trk_cam/2_floorplan.sig: flow/trk_cam/floorplan.tcl flow/scan_swap.tcl $(NETLIST_trk_cam) $(SETTINGS_trk_cam) FORCE
+	$(stamp)
+$(FLOW_BUILD)/trk_cam/2_floorplan.odb: $(FLOW_BUILD)/trk_cam/2_floorplan.sig
+	$(call run_stage,trk_cam,2_floorplan,flow/trk_cam/floorplan.tcl)
+
+$(FLOW_BUILD)/trk_cam/3_pdn.sig: flow/trk_cam/pdn.tcl $(FLOW_BUILD)/trk_cam/2_floorplan.odb $(SETTINGS_trk_cam) FORCE
+	$(stamp)
+$(FLOW_BUILD)/trk_cam/3_pdn.odb: $(FLOW_BUILD)/trk_cam/3_pdn.sig
+	$(call run_stage,trk_cam,3_pdn,flow/trk_cam/pdn.tcl)
+
+$(FLOW_BUILD)/trk_cam/3_place_gp.sig: flow/place_global.tcl flow/scan_stitch.tcl $(SDC_trk_cam) $(FLOW_BUILD)/trk_cam/3_pdn.odb $(SETTINGS_trk_cam) FORCE
+	$(stamp)
+$(FLOW_BUILD)/trk_cam/3_place_gp.odb: $(FLOW_BUILD)/trk_cam/3_place_gp.sig
+	$(call run_stage,trk_cam,3_place_gp,flow/place_global.tcl)
+
+$(FLOW_BUILD)/trk_cam/3_gates.sig: scripts/check_gates.tcl $(SDC_trk_cam) $(FLOW_BUILD)/trk_cam/3_place_gp.odb $(SETTINGS_trk_cam) FORCE
+	$(stamp)
+$(FLOW_BUILD)/trk_cam/reports/3_gates.txt: $(FLOW_BUILD)/trk_cam/3_gates.sig
+	$(call run_stage,trk_cam,3_gates,scripts/check_gates.tcl)
+	@grep -E '^(PASS|FAIL|gates)' $(FLOW_BUILD)/trk_cam/logs/3_gates.log > $@
+
+$(FLOW_BUILD)/trk_cam/3_place.sig: flow/place_detail.tcl scripts/worst_paths.py $(SDC_trk_cam) $(FLOW_BUILD)/trk_cam/3_place_gp.odb $(FLOW_BUILD)/trk_cam/reports/3_gates.txt $(SETTINGS_trk_cam) FORCE
+	$(stamp)
+$(FLOW_BUILD)/trk_cam/3_place.odb: $(FLOW_BUILD)/trk_cam/3_place.sig
+	$(call run_stage,trk_cam,3_place,flow/place_detail.tcl)
+	@python3 scripts/worst_paths.py trk_cam $(FLOW_BUILD)/trk_cam/reports/3_place_paths.tsv $(FLOW_BUILD)/trk_cam/reports/worst_paths.txt
+
+$(VIEWS)/views.sig: flow/views.tcl $(SDC_trk_cam) $(FLOW_BUILD)/trk_cam/3_place.odb $(SETTINGS_trk_cam) FORCE
+	$(stamp)
+$(VIEWS)/trk_cam.lef: $(VIEWS)/views.sig
+	$(call run_stage,trk_cam,views_lef,flow/views.tcl,VIEW=lef)
+$(VIEWS)/trk_cam_%.lib: $(VIEWS)/views.sig
+	$(call run_stage,trk_cam,views_$*,flow/views.tcl,VIEW=$*)
+
+# top
+$(FLOW_BUILD)/seoul_trk/2_floorplan.sig: flow/seoul_trk/floorplan.tcl flow/scan_swap.tcl $(NETLIST_seoul_trk) $(PARTITION_VIEWS) $(SETTINGS_seoul_trk) FORCE
+	$(stamp)
+$(FLOW_BUILD)/seoul_trk/2_floorplan.odb: $(FLOW_BUILD)/seoul_trk/2_floorplan.sig
+	$(call run_stage,seoul_trk,2_floorplan,flow/seoul_trk/floorplan.tcl)
+
+$(FLOW_BUILD)/seoul_trk/3_pdn.sig: flow/seoul_trk/pdn.tcl flow/seoul_trk/bumps.tcl $(FLOW_BUILD)/seoul_trk/2_floorplan.odb $(SETTINGS_seoul_trk) FORCE
+	$(stamp)
+$(FLOW_BUILD)/seoul_trk/3_pdn.odb: $(FLOW_BUILD)/seoul_trk/3_pdn.sig
+	$(call run_stage,seoul_trk,3_pdn,flow/seoul_trk/pdn.tcl)
+
+$(FLOW_BUILD)/seoul_trk/3_place_gp.sig: flow/place_global.tcl flow/scan_stitch.tcl $(SDC_seoul_trk) $(FLOW_BUILD)/seoul_trk/3_pdn.odb $(SETTINGS_seoul_trk) FORCE
+	$(stamp)
+$(FLOW_BUILD)/seoul_trk/3_place_gp.odb: $(FLOW_BUILD)/seoul_trk/3_place_gp.sig
+	$(call run_stage,seoul_trk,3_place_gp,flow/place_global.tcl)
+
+$(FLOW_BUILD)/seoul_trk/3_gates.sig: scripts/check_gates.tcl $(SDC_seoul_trk) $(FLOW_BUILD)/seoul_trk/3_place_gp.odb $(SETTINGS_seoul_trk) FORCE
+	$(stamp)
+$(FLOW_BUILD)/seoul_trk/reports/3_gates.txt: $(FLOW_BUILD)/seoul_trk/3_gates.sig
+	$(call run_stage,seoul_trk,3_gates,scripts/check_gates.tcl)
+	@grep -E '^(PASS|FAIL|gates)' $(FLOW_BUILD)/seoul_trk/logs/3_gates.log > $@
+
+$(FLOW_BUILD)/seoul_trk/3_place.sig: flow/place_detail.tcl scripts/worst_paths.py $(SDC_seoul_trk) $(FLOW_BUILD)/seoul_trk/3_place_gp.odb $(FLOW_BUILD)/seoul_trk/reports/3_gates.txt $(SETTINGS_seoul_trk) FORCE
+	$(stamp)
+$(FLOW_BUILD)/seoul_trk/3_place.odb: $(FLOW_BUILD)/seoul_trk/3_place.sig
+	$(call run_stage,seoul_trk,3_place,flow/place_detail.tcl)
+	@python3 scripts/worst_paths.py seoul_trk $(FLOW_BUILD)/seoul_trk/reports/3_place_paths.tsv $(FLOW_BUILD)/seoul_trk/reports/worst_paths.txt
+
+# DEF and netlist come with each database
+FLOW_STAGES := $(foreach level,trk_cam seoul_trk,$(foreach stage,2_floorplan 3_pdn 3_place_gp 3_place,$(FLOW_BUILD)/$(level)/$(stage)))
+$(addsuffix .def,$(FLOW_STAGES)): %.def: %.odb ;
+$(addsuffix .v,$(FLOW_STAGES)): %.v: %.odb ;
+
+# the first placement is handed on only once its gates pass, so a gate that fails stops CI there
+$(FLOW_BUILD)/trk_cam/3_place_gp.def $(FLOW_BUILD)/trk_cam/3_place_gp.v: $(FLOW_BUILD)/trk_cam/reports/3_gates.txt
+$(FLOW_BUILD)/seoul_trk/3_place_gp.def $(FLOW_BUILD)/seoul_trk/3_place_gp.v: $(FLOW_BUILD)/seoul_trk/reports/3_gates.txt
+
+# static drop estimates of the placed levels, the top's with the partition's power
+$(FLOW_BUILD)/trk_cam/reports/3_place_ir.txt: flow/ir.tcl $(FLOW_BUILD)/trk_cam/3_place.odb $(SETTINGS_trk_cam)
+	$(call run_stage,trk_cam,3_place_ir,flow/ir.tcl)
+$(FLOW_BUILD)/seoul_trk/reports/3_place_ir.txt: flow/ir.tcl $(FLOW_BUILD)/seoul_trk/3_place.odb signoff/seoul_trk_bumps.toml \
+  $(FLOW_BUILD)/trk_cam/reports/3_place_ir.txt $(SETTINGS_seoul_trk)
+	$(call run_stage,seoul_trk,3_place_ir,flow/ir.tcl)
+ir: $(FLOW_BUILD)/trk_cam/reports/3_place_ir.txt $(FLOW_BUILD)/seoul_trk/reports/3_place_ir.txt
+	@cat $^
+
+# the IR analysis feed points are committed beside their generator
+bumps: $(FLOW_BUILD)/seoul_trk/3_pdn.odb
+	cp $(FLOW_BUILD)/seoul_trk/bumps.toml signoff/seoul_trk_bumps.toml
+
+# pictures of the placed levels, 600 pixels across
+pictures: $(FLOW_BUILD)/trk_cam/3_place.def $(FLOW_BUILD)/seoul_trk/3_place.def
+	$(foreach level,trk_cam seoul_trk,mkdir -p $(FLOW_BUILD)/$(level)/pictures && \
+	  QT_QPA_PLATFORM=offscreen LEVEL=$(level) BUILD_DIR=$(FLOW_BUILD)/$(level) DEF=$(FLOW_BUILD)/$(level)/3_place.def \
+	  IMAGE=$(FLOW_BUILD)/$(level)/pictures/$(level)_3_place.png WIDTH=600 \
+	  openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/$(level)/logs/picture.log 2>&1 &&) true
+	@ls -l $(foreach level,trk_cam seoul_trk,$(FLOW_BUILD)/$(level)/pictures/$(level)_3_place.png)
+
+# floorplan and scan targets of the placed design; CHECK_STAGE=3_place_gp checks the first placement
+CHECK_STAGE ?= 3_place
+CHECK_LEVELS ?= trk_cam seoul_trk
+check-floorplan: $(foreach level,$(CHECK_LEVELS),$(FLOW_BUILD)/$(level)/$(CHECK_STAGE).odb)
+	@for level in $(CHECK_LEVELS); do \
+	  LEVEL=$$level BUILD_DIR=$(FLOW_BUILD)/$$level STAGE=$(CHECK_STAGE) $(PNR) scripts/check_floorplan.tcl \
+	    > $(FLOW_BUILD)/$$level/reports/check_floorplan.txt 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|note)|floorplan check|rror' $(FLOW_BUILD)/$$level/reports/check_floorplan.txt; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# the same check on a damaged copy of each placed level must fail, on each fault that was put in
+check-floorplan-bad: $(foreach level,$(CHECK_LEVELS),$(FLOW_BUILD)/$(level)/$(CHECK_STAGE).odb)
+	@for level in $(CHECK_LEVELS); do \
+	  report=$(FLOW_BUILD)/$$level/reports/check_floorplan_bad.txt; \
+	  LEVEL=$$level BUILD_DIR=$(FLOW_BUILD)/$$level STAGE=$(CHECK_STAGE) $(PNR) tests/cases/floorplan_damage.tcl > $$report 2>&1 \
+	    || { tail -5 $$report; exit 1; }; \
+	  if LEVEL=$$level BUILD_DIR=$(FLOW_BUILD)/$$level STAGE=damaged $(PNR) scripts/check_floorplan.tcl >> $$report 2>&1; then \
+	    echo "floorplan check passed a damaged $$level"; exit 1; \
+	  fi; \
+	  while read -r name; do \
+	    grep -q "^FAIL $$name:" $$report || { echo "floorplan check missed '$$name' in a damaged $$level"; exit 1; }; \
+	  done < $(FLOW_BUILD)/$$level/damaged.expect; \
+	  echo "floorplan check $$level: failed as it must on $$(wc -l < $(FLOW_BUILD)/$$level/damaged.expect) faults put in"; \
+	done
+
+# CI gates of the first placement, and each gate seen failing once on a damaged copy of the partition's
+GATE_CASES := unconstrained_output macro_overlap macro_off_grid macro_outside_core macro_orientation supply_pin power_grid
+GATES_BAD := $(FLOW_BUILD)/ci_gates
+
+check-gates: $(foreach level,$(CHECK_LEVELS),$(FLOW_BUILD)/$(level)/reports/3_gates.txt)
+	@cat $^ | grep -E '^gates'
+
+# each damaged case must fail its own gate, which passed on the copy it was made from
+check-gates-bad: $(FLOW_BUILD)/trk_cam/reports/3_gates.txt
+	@mkdir -p $(GATES_BAD)
+	@for case in $(GATE_CASES); do \
+	  LEVEL=trk_cam BUILD_DIR=$(FLOW_BUILD)/trk_cam CASE=$$case OUT_DIR=$(GATES_BAD) \
+	    $(PNR) tests/cases/gates_damage.tcl > $(GATES_BAD)/$$case.log 2>&1 || { tail -5 $(GATES_BAD)/$$case.log; exit 1; }; \
+	  gate=$$(cat $(GATES_BAD)/$$case.expect); \
+	  if LEVEL=trk_cam BUILD_DIR=$(FLOW_BUILD)/trk_cam SDC=$(SDC_trk_cam) DB=$(GATES_BAD)/$$case.odb \
+	    $(PNR) scripts/check_gates.tcl > $(GATES_BAD)/$$case.txt 2>&1; then \
+	    echo "gates passed a copy with $$case"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$gate:" $(GATES_BAD)/$$case.txt || { echo "gates missed $$case ('$$gate' did not fail)"; exit 1; }; \
+	  echo "gates: '$$gate' failed on $$case, as it must"; \
+	done
+	@cat $(SDC_trk_cam) tests/cases/gates_unmatched.sdc > $(GATES_BAD)/unmatched_port.sdc
+	@if LEVEL=trk_cam BUILD_DIR=$(FLOW_BUILD)/trk_cam SDC=$(GATES_BAD)/unmatched_port.sdc \
+	  $(PNR) scripts/check_gates.tcl > $(GATES_BAD)/unmatched_port.txt 2>&1; then \
+	  echo "gates passed constraints that name a missing port"; exit 1; \
+	fi
+	@grep -q '^FAIL constraints:' $(GATES_BAD)/unmatched_port.txt || { echo "gates missed unmatched_port"; exit 1; }
+	@echo "gates: 'constraints' failed on unmatched_port, as it must"

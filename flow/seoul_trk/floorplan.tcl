@@ -1,0 +1,153 @@
+source [file join [file dirname [info script]] .. common.tcl]
+
+read_views SS
+read_verilog $::env(NETLIST)
+link_design $design
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+lassign [site_size $site] site_width row_height
+
+# die from the partition outline, two rows of two with channels H, C1 and C2
+set partitions [partitions_by_camera $partition_master]
+if {[lsort [dict keys $partitions]] ne [lsort [dict keys $partition_slots]]} {
+  error "floorplan: expected partitions for cameras [dict keys $partition_slots], found [dict keys $partitions]"
+}
+set master [[dict get $partitions 0] getMaster]
+set partition_width [um [$master getWidth]]
+set partition_height [um [$master getHeight]]
+set channel_x [snap_down $channel_limit $site_width]
+set channel_y [snap_down $channel_limit $row_height]
+set die_height [expr {$south_foot + 2 * $partition_height + $channel_y}]
+set die_width [snap_up [expr {$aspect * $die_height}] $site_width]
+set column_x [expr {2 * ($partition_width + $channel_x)}]
+set column_width [expr {$die_width - $column_x}]
+
+# record store in the column's north half, pins facing one pin channel
+set srams [insts_of $sram_master]
+set master [[lindex $srams 0] getMaster]
+set sram_width [um [$master getWidth]]
+set sram_height [um [$master getHeight]]
+set signal_pins 0
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    incr signal_pins
+  }
+}
+set m3_pitch [um [[$tech findLayer M3] getPitch]]
+set pin_channel [snap_up [expr {2 * $signal_pins * $pin_channel_share * $m3_pitch}] $site_width]
+set sram_span [expr {2 * $sram_width + $pin_channel}]
+if {$column_width < $sram_span + 2 * $sram_halo} {
+  error "floorplan: column of $column_width um is narrower than the record store ($sram_span um)"
+}
+if {$die_height - $sram_height - $sram_halo < $min_logic_band} {
+  error "floorplan: record store of $sram_height um leaves less than $min_logic_band um for the top's logic"
+}
+puts [format "floorplan: partition %.3f x %.3f um, column %.3f um, sram pin channel %.3f um, die %.3f x %.3f um" \
+  $partition_width $partition_height $column_width $pin_channel $die_width $die_height]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
+source $tracks_script
+
+# partitions, all at R0, with no rows and so no rails under them
+dict for {camera slot} $partition_slots {
+  lassign $slot column row
+  set x [expr {$column * ($partition_width + $channel_x)}]
+  set y [expr {$south_foot + $row * ($partition_height + $channel_y)}]
+  set inst [dict get $partitions $camera]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  $inst setPlacementStatus FIRM
+  # one row more on each side, so that no rail of the top touches the partition or ends beside it
+  set box [$inst getBBox]
+  cut_rows_under [list [um [$box xMin]] [expr {[um [$box yMin]] - $row_height}] [um [$box xMax]] [expr {[um [$box yMax]] + $row_height}]]
+}
+
+# address and control pins at the bottom, toward the top's logic
+set x [expr {$column_x + ($column_width - $sram_span) / 2}]
+set x [snap_down $x $site_width]
+set y [expr {$die_height - $sram_height - [um [[$tech findLayer M4] getPitch]]}]
+lassign $srams west east
+place_macro -macro_name [$west getName] -location [list $x $y] -orientation R180
+place_macro -macro_name [$east getName] -location [list [expr {$x + $sram_width + $pin_channel}] $y] -orientation MX
+foreach inst $srams {
+  $inst setPlacementStatus FIRM
+}
+set y [um [[$west getBBox] yMin]]
+set keepout [list [expr {$x - $sram_halo}] [expr {$y - $sram_halo}] [expr {$x + $sram_span + $sram_halo}] $die_height]
+cut_rows_under $keepout
+create_blockage -region $keepout
+
+# channels and the column's north half take repeaters only, so global placement keeps the top's logic
+# in the column's south half, and the streams' gates in the strip along the south edge
+set edges [dict map {camera inst} $partitions {
+  set box [$inst getBBox]
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}]
+lassign [dict get $edges 0] - south_low c1_low h_low
+lassign [dict get $edges 3] c1_high h_high c2_low
+foreach region [list \
+  [list $c1_low $south_low $c1_high $die_height] \
+  [list $c2_low $south_low $column_x $die_height] \
+  [list 0 $h_low $column_x $h_high] \
+  [list $column_x [expr {$die_height / 2}] $die_width $die_height]] {
+  create_blockage -soft -region $region
+}
+
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master -halo_width_x 0 -halo_width_y 0
+
+# south edge, west to east, each group under the partition or channel that carries it
+set stream_pin_x {}
+foreach mterm [[[dict get $partitions 0] getMaster] getMTerms] {
+  if {[string match cam_* [$mterm getName]]} {
+    lappend stream_pin_x [um [[$mterm getBBox] xMin]]
+  }
+}
+set stream_low [tcl::mathfunc::min {*}$stream_pin_x]
+set stream_high [tcl::mathfunc::max {*}$stream_pin_x]
+set column_pins 0
+foreach {group pattern carrier} $south_groups {
+  if {$carrier eq "column"} {
+    incr column_pins [llength [get_ports $pattern]]
+  }
+}
+set column_at [expr {$column_x + $sram_halo}]
+set column_pitch [expr {($column_width - 2 * $sram_halo) / $column_pins}]
+foreach {group pattern carrier} $south_groups {
+  set names [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
+  switch -glob $carrier {
+    partition* {
+      set origin [um [lindex [[dict get $partitions [string range $carrier 9 end]] getLocation] 0]]
+      set low [expr {$origin + $stream_low}]
+      set high [expr {$origin + $stream_high}]
+    }
+    C1 {
+      set low $partition_width
+      set high [expr {$low + $channel_x}]
+    }
+    C2 {
+      set low [expr {2 * $partition_width + $channel_x}]
+      set high [expr {$low + $channel_x}]
+    }
+    column {
+      set low $column_at
+      set column_at [expr {$column_at + [llength $names] * $column_pitch}]
+      set high $column_at
+    }
+  }
+  set_io_pin_constraint -pin_names $names -region bottom:$low-$high
+  set_io_pin_constraint -pin_names $names -group -order
+}
+
+# west edge at the mouth of H
+set west {}
+foreach pattern $west_pins {
+  lappend west {*}[lmap port [get_ports $pattern] { get_full_name $port }]
+}
+set h_low [expr {$south_foot + $partition_height}]
+set_io_pin_constraint -pin_names [lsort -dictionary $west] -region left:$h_low-[expr {$h_low + $channel_y}]
+place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver
+
+source $flow_dir/scan_swap.tcl
+
+report_utilization $build/reports/2_floorplan_utilization.txt
+save_stage 2_floorplan

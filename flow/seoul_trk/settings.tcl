@@ -1,0 +1,81 @@
+set design seoul_trk
+set partition_views [file dirname $::env(BUILD_DIR)]/trk_cam/views
+set block_lefs [list $partition_views/trk_cam.lef]
+set block_libs [dict create]
+foreach {corner view} {SS slow FF fast TT typical} {
+  dict set block_libs $corner [list $partition_views/trk_cam_$view.lib]
+}
+
+# floorplan
+set partition_master trk_cam
+# column and row of each camera's partition: 0 south-west, 1 north-west, 2 south-east, 3 north-east
+set partition_slots {0 {0 0} 1 {0 1} 2 {1 0} 3 {1 1}}
+set channel_limit 12.0
+set aspect [expr {4.0 / 3.0}]
+# strip along the south edge where the top joins die pins to the partitions' stream pins
+set south_foot 5.4
+set sram_master fakeram7_2048x39
+set sram_halo 2.0
+set macro_orientations {trk_cam R0 fakeram7_2048x39 {R180 MX}}
+set min_logic_band 100.0
+set pin_channel_share 0.5
+set pin_layers_hor {M4 M6}
+set pin_layers_ver {M5 M7}
+set tap_distance 25
+# ports on the south edge, west to east, and the partition whose stream each group feeds
+set south_groups {
+  cam0 {cam0_*} partition0
+  cam1 {cam1_*} C1
+  cam2 {cam2_*} partition2
+  cam3 {cam3_*} C2
+  rec {rec_*} column
+  pose {pose_*} column
+}
+set west_pins {core_clk ring_clk core_rst_n ring_rst_n ring_in* ring_out* scan_*}
+
+# scan
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains {core_clk {16 17} ring_clk {18}}
+set sync_first_stage {\.meta(_reg)?(\[[0-9]+\])?(_reg)?(\$.*)?$}
+set scan_strip 10.0
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 2.7
+set m5_offset 0.6
+set m6_width 0.288
+set m6_pitch 5.4
+set m6_offset 1.0
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 1.5
+set m8_width 1.6
+set m8_pitch 10.0
+set m8_offset 2.0
+set m9_width 1.6
+set m9_pitch 10.0
+set m9_offset 2.0
+# via cut pitches that keep V6 and V8 arrays within the rule deck's spacing
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set bump_pitch 50.0
+set bump_first 25.0
+set bump_size 16.0
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.6
+# SLVT is capped at 32% of cells, and placement leaves two points of that to the repairs after it
+set slvt_share_max 0.30
+
+# IR estimate at typical, each partition drawing what its own estimate gives
+# Until the workload's activity is read, every net toggles in this share of cycles.
+set ir_activity 0.2
+set ir_scale 1.25
+set ir_limit_pct 1.9
+set supply_volts 0.7
+set sram_power_mw {fakeram7_2048x39 1.4}
+set partition_power_file [file dirname $::env(BUILD_DIR)]/trk_cam/reports/3_place_power.txt
+set bump_file signoff/seoul_trk_bumps.toml

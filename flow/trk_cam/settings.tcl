@@ -1,0 +1,50 @@
+set design trk_cam
+set block_lefs {}
+set block_libs {SS {} FF {} TT {}}
+
+# floorplan
+set utilization 0.53
+# {width height} of the die in um once the outline is frozen; empty derives it from the netlist
+set frozen_die {}
+set die_margin 1.08
+set sram_master fakeram_256x128
+set sram_halo 2.0
+set macro_orientations {fakeram_256x128 {R180 MX}}
+# share of an SRAM's pin wires that run down the pin channel on M3; the rest climb to M5 over the banks
+set pin_channel_share 0.5
+set min_logic_band 20.0
+set stream_pins {cam_*}
+set stream_span 40.0
+set pin_layers_hor {M4}
+set pin_layers_ver {M5}
+set tap_distance 25
+
+# scan
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains {core_clk {0 1 2} ring_clk {3}}
+set sync_first_stage {\.meta(_reg)?(\[[0-9]+\])?(_reg)?(\$.*)?$}
+set scan_strip 10.0
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 2.7
+set m5_offset 0.6
+set m6_width 0.288
+set m6_pitch 5.4
+set m6_offset 1.0
+
+# placement
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.6
+# SLVT is capped at 32% of cells, and placement leaves two points of that to the repairs after it
+set slvt_share_max 0.30
+
+# IR estimate at typical
+# Until the workload's activity is read, every net toggles in this share of cycles.
+set ir_activity 0.2
+set ir_scale 1.25
+set ir_limit_pct 0.5
+set supply_volts 0.7
+set sram_power_mw {fakeram_256x128 2.0}
