@@ -53,9 +53,9 @@ set_output_delay {*}$ring -max 5000 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
 # resets
-# core_rst_n is asynchronous at the pin and enters a two-flop synchronizer, so only a bound of one core_clk period applies
+# core_rst_n is asynchronous at the pin and enters a two-flop synchronizer, bounded to one core_clk period
 set_max_delay 940 -ignore_clock_latency -from [get_ports core_rst_n]
-# ring_rst_n is asynchronous at the pin and enters a two-flop synchronizer, so only a bound of one ring_clk period applies
+# ring_rst_n is asynchronous at the pin and enters a two-flop synchronizer, bounded to one ring_clk period
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 
 # scan
@@ -65,12 +65,16 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]
 set_max_delay 10000 -ignore_clock_latency -to [get_ports scan_out*]
 
 # crossings
-# every crossing is a level into a two-flop synchronizer or data held under such a level, so each path
-# is bounded to one functional core_clk period without clock latency and settles before its level is seen
+# each crossing is a synchronizer or a bus that one qualifies, bounded to a core_clk period without clock latency,
+# so that the bus settles before its qualifier leaves the two synchronizer stages
 set_max_delay 940 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# the same bound in the other direction, where the ring_clk period leaves ten times the room
+# a core_clk period is a tenth of the ring_clk period, so status settles long before its qualifier is seen
 set_max_delay 940 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# the clocks are asynchronous, so no hold relation exists between them
+# the clocks are asynchronous, so a hold check between them means nothing
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# the clocks are asynchronous, so no hold relation exists between them
+# the clocks are asynchronous, so a hold check between them means nothing
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# scan_in and the resets get a clocked arrival, so no endpoint behind them is unconstrained; their bounds above still apply
+set_input_delay {*}$core 0 [get_ports {scan_in[*] core_rst_n}]
+set_input_delay {*}$ring 0 [get_ports {ring_rst_n}]

@@ -61,8 +61,13 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]
 set_max_delay 10000 -ignore_clock_latency -to [get_ports scan_out*]
 
 # crossings
-# every crossing is a level into a two-flop synchronizer or data held under such a level, so each path
-# is bounded to one functional core_clk period without clock latency and settles before its level is seen
+# every crossing runs from core_clk to ring_clk, a status level into a two-flop synchronizer or data held
+# while such a level is set, so each path is bounded to a core_clk period without clock latency, a tenth
+# of the ring_clk period, and the held data settles long before its level leaves the synchronizer
 set_max_delay 940 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# the clocks are asynchronous, so no hold relation exists between them
+# the clocks are asynchronous, so a hold check between them means nothing
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# scan_in gets a clocked arrival so the deselected scan inputs are not unconstrained endpoints
+set_input_delay {*}$core 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$ring 0 [get_ports {scan_in[3]}]
