@@ -49,6 +49,7 @@ $(FLOW_BUILD)/trk_cam/3_place_gp.odb: $(FLOW_BUILD)/trk_cam/3_place_gp.sig
 $(FLOW_BUILD)/trk_cam/3_gates.sig: scripts/check_gates.tcl $(SDC_trk_cam) $(FLOW_BUILD)/trk_cam/3_place_gp.odb $(SETTINGS_trk_cam) FORCE
 	$(stamp)
 $(FLOW_BUILD)/trk_cam/reports/3_gates.txt: $(FLOW_BUILD)/trk_cam/3_gates.sig
+	@rm -f $@
 	$(call run_stage,trk_cam,3_gates,scripts/check_gates.tcl)
 	@grep -E '^(PASS|FAIL|gates)' $(FLOW_BUILD)/trk_cam/logs/3_gates.log > $@
 
@@ -84,6 +85,7 @@ $(FLOW_BUILD)/seoul_trk/3_place_gp.odb: $(FLOW_BUILD)/seoul_trk/3_place_gp.sig
 $(FLOW_BUILD)/seoul_trk/3_gates.sig: scripts/check_gates.tcl $(SDC_seoul_trk) $(FLOW_BUILD)/seoul_trk/3_place_gp.odb $(SETTINGS_seoul_trk) FORCE
 	$(stamp)
 $(FLOW_BUILD)/seoul_trk/reports/3_gates.txt: $(FLOW_BUILD)/seoul_trk/3_gates.sig
+	@rm -f $@
 	$(call run_stage,seoul_trk,3_gates,scripts/check_gates.tcl)
 	@grep -E '^(PASS|FAIL|gates)' $(FLOW_BUILD)/seoul_trk/logs/3_gates.log > $@
 

@@ -18,12 +18,19 @@ estimate_parasitics -placement
 repair_design
 set before_repair "after repair_design: [setup_figures]"
 
-# setup repair on LVT and RVT, and again with SLVT only where that leaves paths failing
+# setup repair on LVT and RVT, once more after legalization where that moved repeaters in the channels,
+# and again with SLVT only where paths still fail
 # Each repair sizes every cell at once, so a pass with SLVT from the start took a third of the cells
 # to SLVT for a miss of a few picoseconds.
 repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup
+}
 if {[sta::worst_slack_cmd max] < 0} {
   unset_dont_use $slvt_cells
+  set_dont_use $dont_use_cells
   repair_timing -setup
   set_dont_use $slvt_cells
 }
@@ -48,7 +55,7 @@ foreach inst [$block getInsts] {
 set excess [expr {[llength $slvt] - int($slvt_share_max * $logic_cells)}]
 foreach item [lrange [lsort -real -decreasing -index 0 $slvt] 0 [expr {$excess - 1}]] {
   set inst [lindex $item 1]
-  [lindex $item 1] swapMaster [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
+  $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
 }
 set slvt_count [expr {[llength $slvt] - max(0, $excess)}]
 set slvt_share [format "SLVT: %d of %d cells, %.1f%% (held under %.0f%% here, %d moved back to LVT)" \
@@ -117,4 +124,12 @@ close $out
 save_stage 3_place
 
 # congestion estimate only; the routes are not kept
-global_route -allow_congestion -verbose -congestion_report_file $reports/3_place_congestion.rpt
+tee -variable route_log [list global_route -allow_congestion -verbose -congestion_report_file $reports/3_place_congestion.rpt]
+if {![regexp {\nTotal\s+\d+\s+\d+\s+(\S+)\s+(\d+) /\s+(\d+) /\s+(\d+)} $route_log -> usage horizontal vertical overflow]} {
+  error "place: no congestion table in the global route's log"
+}
+set tightest ""
+regexp {Tightest area[^\n]*} $route_log tightest
+set summary [open $reports/3_place_summary.txt a]
+puts $summary "global route: usage $usage, overflow $overflow ($horizontal horizontal, $vertical vertical); $tightest"
+close $summary

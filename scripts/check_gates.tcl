@@ -28,6 +28,7 @@ proc corners {box} {
 # constraints
 # Every message while the SDC is read counts as a fault, because the reader only warns about an object
 # that matches nothing and then drops the whole command or the unmatched part of it.
+set sdc_log ""
 set sdc_failed [catch {tee -variable sdc_log -quiet [list read_sdc $::env(SDC)]} sdc_error]
 set messages [lsearch -all -inline -regexp [split $sdc_log \n] {^\[(WARNING|ERROR)|^(Warning|Error):}]
 if {$sdc_failed} {
@@ -44,6 +45,7 @@ check "unconstrained endpoints" [expr {$count == 0 && [string first "nconstraine
   "$count endpoints without a clocked check: [lrange $names 0 2]"
 
 # macros
+set grid [$tech getManufacturingGrid]
 set core [corners [$block getCoreArea]]
 lassign $core core_x0 core_y0 core_x1 core_y1
 set unfixed {}
@@ -68,7 +70,6 @@ foreach inst [$block getInsts] {
 
   # place_macro puts each signal pin on a track of its layer, and the manufacturing grid alone
   # (1 nm here) would let any position pass
-  set grid [$tech getManufacturingGrid]
   lassign [$inst getLocation] x y
   set stray ""
   if {$x % $grid || $y % $grid} {
@@ -123,6 +124,7 @@ check "macro overlap" [expr {[llength $overlapping] == 0}] "overlaps: [lrange $o
 # Cells are not on their rows before legalization, so the grid is checked as drawn and the cells by their pins.
 read_wire_rc
 foreach net_name {VDD VSS} {
+  set grid_log ""
   set grid_failed [catch {tee -variable grid_log -quiet [list check_power_grid -net $net_name -floorplanning]} grid_error]
   set faults [lsearch -all -inline -regexp [split $grid_log \n] {^\[(WARNING|ERROR)}]
   if {$grid_failed} {

@@ -110,15 +110,19 @@ foreach {group pattern carrier} $south_groups {
     incr column_pins [llength [get_ports $pattern]]
   }
 }
+set pin_pitch [tcl::mathfunc::max {*}[lmap layer $pin_layers_ver { um [[$tech findLayer $layer] getPitch] }]]
 set column_at [expr {$column_x + $sram_halo}]
 set column_pitch [expr {($column_width - 2 * $sram_halo) / $column_pins}]
 foreach {group pattern carrier} $south_groups {
   set names [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
   switch -glob $carrier {
     partition* {
+      # a group keeps to one layer at two tracks a pin, so a tight row of partition pins gets a wider span
       set origin [um [lindex [[dict get $partitions [string range $carrier 9 end]] getLocation] 0]]
-      set low [expr {$origin + $stream_low}]
-      set high [expr {$origin + $stream_high}]
+      set middle [expr {$origin + ($stream_low + $stream_high) / 2}]
+      set half [expr {max($stream_high - $stream_low, [llength $names] * 2 * $pin_pitch + 1.0) / 2}]
+      set low [expr {$middle - $half}]
+      set high [expr {$middle + $half}]
     }
     C1 {
       set low $partition_width
