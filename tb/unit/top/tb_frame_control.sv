@@ -297,6 +297,8 @@ module tb_frame_control;
   assign rig_pose = model_pose;
 
   task automatic emit_warps();
+    // the update reads the gradients only before its first warp beat, so partitions may be started from here on
+    gradients_in_use = 1'b0;
     for (int camera = 0; camera < 4; camera++) begin
       for (int beat = 0; beat < 3; beat++) begin
         warp_valid = 1'b1;
@@ -352,7 +354,7 @@ module tb_frame_control;
       join_none
     end
     if (gradients_in_use && gradients != gradients_at_update) begin
-      check(1'b0, "gradients stable from update_start until warps_done");
+      check(1'b0, "gradients stable from update_start until the first warp beat");
     end
   end
 
