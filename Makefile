@@ -10,7 +10,7 @@ design = python3 scripts/design_files.py get designs/$(1).json $(2)
 rtl = $(shell $(call design,$(1),files))
 
 .DELETE_ON_ERROR:
-.PHONY: all designs check-designs synth equivalence sim flow signoff $(addprefix signoff-,$(LEVELS)) \
+.PHONY: all designs check-designs synth equivalence sim units flow signoff $(addprefix signoff-,$(LEVELS)) \
 	ci ci-function ci-early ci-equivalence FORCE
 
 all: synth
@@ -70,16 +70,24 @@ signoff-trk_cam: build/trk_cam/synth/netlist.v build/trk_cam/6_final.def build/t
 signoff-seoul_trk: signoff-trk_cam build/seoul_trk/synth/netlist.v build/seoul_trk/6_final.def build/seoul_trk/6_final.gds
 	signoff run signoff/seoul_trk.toml
 
+# unit benches of the RTL blocks, in both simulators
+UNIT_FOLDERS = infra sampler cam arith top
+
+units:
+	$(foreach folder,$(UNIT_FOLDERS),$(MAKE) -f tb/unit/$(folder)/Makefile unit &&) true
+
 # continuous integration
 # The partition is laid out through global placement, its constraints are checked there and the
 # top's on its netlist, and the placed netlist is proved equal to the RTL.
 CI_CHECKS = lock,design,bench
 CI_PLACED = build/trk_cam/3_place_gp
 
-ci: check-designs ci-function ci-early ci-equivalence
+# each step runs even after a failure, and the last line counts both
+ci:
+	scripts/ci_steps
 
 ci-function:
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only $(CI_CHECKS) &&) true
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only $(CI_CHECKS) --out build/signoff/$(level).ci &&) true
 
 ci-early: $(CI_PLACED).def build/seoul_trk/synth/netlist.v
 	signoff run signoff/trk_cam.toml --early $(CI_PLACED).def
