@@ -1,0 +1,104 @@
+Runs
+====
+
+Each row is one run of the flow or the testbench that decided something.
+Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 28 ps of uncertainty,
+with ideal clocks before the clock tree. Hold, DRC and the routed figures
+come with the first routed run. Cell counts are standard cells, without the
+SRAMs and, for the top, without the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Die (um)
+   * - ``synth_1``
+     - ``e534961``
+     - ``trk_cam``
+     - synthesis
+     - -221
+     - -28,300
+     - not run
+     - not run
+     - not run
+     - 38,904
+     - not placed
+   * - ``synth_1``
+     - ``e534961``
+     - ``seoul_trk``
+     - synthesis
+     - -326
+     - -177,700
+     - not run
+     - not run
+     - not run
+     - 39,470
+     - not placed
+   * - ``place_1``
+     - trial netlists before ``e534961``
+     - ``trk_cam``
+     - placement
+     - -46
+     - -330
+     - not run
+     - 0
+     - not run
+     - 39,072
+     - 178.4 x 183.6
+   * - ``place_1``
+     - trial netlists before ``e534961``
+     - ``seoul_trk``
+     - placement
+     - -133
+     - -508
+     - not run
+     - 0
+     - not run
+     - 40,593
+     - 512.7 x 384.5
+   * - ``place_2``
+     - ``53a9c21``
+     - ``trk_cam``
+     - placement
+     - +19.3
+     - 0
+     - not run
+     - 0
+     - not run
+     - 40,535
+     - 178.4 x 182.5
+   * - ``place_2``
+     - ``53a9c21``
+     - ``seoul_trk``
+     - placement
+     - +29.4
+     - 0
+     - not run
+     - 0
+     - not run
+     - 45,612
+     - 509.8 x 382.3
+
+Records
+-------
+
+- ``first_synthesis.rst``: cell counts against the estimates, and the choice
+  of ``LANES``.
+- ``placement_trial.rst``: the first placements of both levels and what
+  closed them.
+- ``workload_iteration.rst``: the iteration interval of the workload run.
+
+Pictures
+--------
+
+``seoul_trk_place.png`` and ``trk_cam_place.png`` show the placed levels of
+``place_2`` (cell density over the floorplan).
