@@ -18,6 +18,11 @@ sdc = ["constraints/trk_cam_shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# the partition is tested where it stands, in the top's bench, which holds the record SRAMs too
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.v"]
+
 # partition budgets, against the mean clock arrival
 [[timing.port]]
 name = ["cam_*"]
