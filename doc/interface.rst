@@ -485,7 +485,9 @@ reset passes two synchronizer stages and one more register in each level,
 so every ready and ``pose_valid`` falls at the third rising edge of
 ``core_clk`` at which ``core_rst_n`` is low, the edge at which the logic
 behind the ports enters reset, and stays low until the reset has been
-released in every partition. ``ring_out`` carries the delayed ``ring_in`` stream during a ring
+released in every partition. Beats transferred at the first and second of
+those edges are lost with the rest of the state, so a keyframe whose header
+beats were taken there is rejected once traffic resumes. ``ring_out`` carries the delayed ``ring_in`` stream during a ring
 reset, unmodified, because the nodes' parsers are held idle.
 
 .. list-table::

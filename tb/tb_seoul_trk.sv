@@ -6,7 +6,10 @@ module tb_seoul_trk;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int RING_RESET_CYCLES = 4;
   localparam int RING_LATENCY = 7;
-  localparam int READY_LATEST = 4;
+  localparam int RESET_ENTRY_EDGE = 3;
+  localparam int REC_READY_CYCLE = 3;
+  localparam int CAM_READY_CYCLE = 4;
+  localparam int SWITCH_CYCLES_PER_RECORD = 12;
   localparam real RING_PERIOD = 10.0;
   localparam int MAX_ERRORS = 20;
   localparam int RECORD_LINES = 8192;
@@ -251,11 +254,12 @@ module tb_seoul_trk;
 
   // core domain monitor
   bit armed;
-  bit core_reset_prev;
-  int release_edges;
   int reset_edges;
+  int release_edges;
+  bit reset_settled;
   bit reset_reported;
-  int ready_edge [5];
+  logic [5:0] prev_level;
+  logic [5:0] prev_fire;
   logic [3:0] cam_fire;
   bit rec_fire;
   bit pose_fire;
@@ -321,70 +325,107 @@ module tb_seoul_trk;
     end
   endfunction
 
+  // level p is cam_ready[p] for p below 4, rec_ready for 4 and pose_valid for 5
+  function automatic string level_name(int p);
+    if (p < 4) begin
+      return $sformatf("cam%0d_ready", p);
+    end
+    if (p == 4) begin
+      return "rec_ready";
+    end
+    return "pose_valid";
+  endfunction
+
+  // the release edge at which a level is first sampled high again
+  function automatic int open_edge(int p);
+    return (p == 4) ? REC_READY_CYCLE + 1 : CAM_READY_CYCLE + 1;
+  endfunction
+
   always @(posedge core_clk) begin
     bit core_reset;
     logic [4:0] readies;
+    logic [5:0] level;
+    logic [5:0] closed;
     core_reset = (core_rst_n !== 1'b1);
     core_cycle++;
     prev_edge_time = edge_time;
     edge_time = $realtime;
     readies = {rec_ready, cam_ready};
+    level = {pose_valid, rec_ready, cam_ready};
+
+    // reset edge k is the kth rising edge of core_clk that samples core_rst_n low, release edge k the kth that samples it high after them
+    if (core_reset) begin
+      reset_edges++;
+      release_edges = 0;
+    end
+    else if (reset_edges > 0) begin
+      release_edges = (reset_edges >= RESET_ENTRY_EDGE) ? 1 : 0;
+      reset_edges = 0;
+    end
+    else if (release_edges > 0) begin
+      release_edges = (release_edges > CAM_READY_CYCLE) ? 0 : release_edges + 1;
+    end
+
+    // an edge samples the level set at the edge before it, so a level that falls at reset edge 3 reads low from reset edge 4,
+    // and one that rises in cycle n after the release reads high from release edge n + 1
+    for (int p = 0; p < 6; p++) begin
+      closed[p] = (core_reset && reset_edges > RESET_ENTRY_EDGE) || (release_edges > 0 && release_edges < open_edge(p));
+    end
+
+    // the start state is random until the first reset has acted, so nothing is judged or taken before it
+    if (core_reset && reset_edges > RESET_ENTRY_EDGE) begin
+      armed = 1'b1;
+    end
 
     cam_fire = 4'b0000;
     rec_fire = 1'b0;
     pose_fire = 1'b0;
-    // a transfer in a cycle that already saw the reset is reported by the reset check alone
-    if (armed && !core_reset_prev) begin
+    if (armed) begin
       for (int c = 0; c < 4; c++) begin
-        cam_fire[c] = (cam_valid[c] === 1'b1) && (cam_ready[c] === 1'b1);
+        cam_fire[c] = !closed[c] && (cam_valid[c] === 1'b1) && (cam_ready[c] === 1'b1);
       end
-      rec_fire = (rec_valid === 1'b1) && (rec_ready === 1'b1);
-      pose_fire = (pose_valid === 1'b1) && (pose_ready === 1'b1);
+      rec_fire = !closed[4] && (rec_valid === 1'b1) && (rec_ready === 1'b1);
+      pose_fire = !closed[5] && (pose_valid === 1'b1) && (pose_ready === 1'b1);
     end
 
     if (armed) begin
-      // nothing is accepted or offered from the first edge that sees the core reset
-      reset_edges = core_reset_prev ? reset_edges + 1 : 0;
-      if (core_reset_prev && (cam_ready !== 4'b0000 || rec_ready !== 1'b0 || pose_valid !== 1'b0)) begin
-        if (!reset_reported) begin
-          fail($sformatf("a ready or pose_valid is still high %0d core_clk edges after the edge that first saw core_rst_n low: %s", reset_edges, port_values()));
-        end
-        reset_reported = 1'b1;
-      end
-      if (!core_reset) begin
+      // core reset: every ready and pose_valid falls at reset edge 3 and stays low until its cycle after the release
+      if (reset_edges == 1) begin
         reset_reported = 1'b0;
       end
+      for (int p = 0; p < 6; p++) begin
+        if (closed[p] && level[p] !== 1'b0 && !reset_reported) begin
+          fail($sformatf("%s reads %b at %s, but falls at reset edge %0d and stays low until cycle %0d after core_rst_n rises: %s",
+                         level_name(p), level[p], core_reset ? $sformatf("reset edge %0d", reset_edges) : $sformatf("release edge %0d", release_edges),
+                         RESET_ENTRY_EDGE, open_edge(p) - 1, port_values()));
+          reset_reported = 1'b1;
+        end
+      end
+      for (int p = 0; p < 5; p++) begin
+        if (release_edges == open_edge(p) && level[p] !== 1'b1) begin
+          fail($sformatf("%s reads %b at release edge %0d, so it did not rise in cycle %0d after core_rst_n rose: %s",
+                         level_name(p), level[p], release_edges, open_edge(p) - 1, port_values()));
+        end
+      end
 
-      // first access after the reset: cycle 1 starts at the first edge that samples core_rst_n high,
-      // so a ready high in cycle 4 is first sampled at edge 5
-      if (core_reset) begin
-        release_edges = 0;
-      end
-      else if (core_reset_prev) begin
-        release_edges = 1;
-        for (int i = 0; i < 5; i++) begin
-          ready_edge[i] = 0;
-        end
-      end
-      else if (release_edges > 0) begin
-        release_edges++;
-        for (int i = 0; i < 5; i++) begin
-          if (readies[i] === 1'b1 && ready_edge[i] == 0) begin
-            ready_edge[i] = release_edges;
+      // before reset edge 3 the logic behind the ports is not yet in reset, so a ready falls only after a transfer
+      if (core_reset && reset_settled && reset_edges >= 2 && reset_edges <= RESET_ENTRY_EDGE) begin
+        for (int p = 0; p < 5; p++) begin
+          if (prev_level[p] === 1'b1 && !prev_fire[p] && level[p] !== 1'b1) begin
+            fail($sformatf("%s reads %b at reset edge %0d without a transfer before it, so it fell before reset edge %0d: %s",
+                           level_name(p), level[p], reset_edges, RESET_ENTRY_EDGE, port_values()));
           end
         end
-        if (release_edges == 16) begin
-          for (int i = 0; i < 5; i++) begin
-            if (ready_edge[i] == 0 || ready_edge[i] > READY_LATEST + 1) begin
-              fail($sformatf("%s is first high at core_clk edge %0d after core_rst_n rose (0: not within 16), so it was not high in cycle %0d", (i == 4) ? "rec_ready" : $sformatf("cam%0d_ready", i), ready_edge[i], READY_LATEST));
-            end
-          end
-          release_edges = 0;
-        end
+      end
+      if (release_edges == CAM_READY_CYCLE + 1) begin
+        reset_settled = 1'b1;
+      end
+      if (core_reset && reset_edges > RESET_ENTRY_EDGE) begin
+        reset_settled = 1'b0;
       end
 
       // held outputs of the pose port
-      if (prev_pose_valid === 1'b1 && prev_pose_ready !== 1'b1 && !core_reset && !core_reset_prev) begin
+      if (prev_pose_valid === 1'b1 && prev_pose_ready !== 1'b1 && !closed[5]) begin
         if (pose_valid !== 1'b1) begin
           fail("pose_valid fell before the pose was taken");
         end
@@ -401,13 +442,13 @@ module tb_seoul_trk;
 
       // the bench's own drivers keep the handshake rules
       for (int c = 0; c < 4; c++) begin
-        if (prev_cam_valid[c] && prev_cam_ready[c] !== 1'b1 && !core_reset && !core_reset_prev) begin
+        if (prev_cam_valid[c] && prev_cam_ready[c] !== 1'b1) begin
           if (!cam_valid[c] || cam_data[c] !== prev_cam_data[c] || cam_last[c] !== prev_cam_last[c] || cam_frame[c] !== prev_cam_frame[c]) begin
             fail($sformatf("camera %0d beat changed before it was taken", c));
           end
         end
       end
-      if (prev_rec_valid && prev_rec_ready !== 1'b1 && !core_reset && !core_reset_prev) begin
+      if (prev_rec_valid && prev_rec_ready !== 1'b1) begin
         if (!rec_valid || {rec_head, rec_last, rec_cam, rec_data} !== prev_rec_beat) begin
           fail("record beat changed before it was taken");
         end
@@ -497,10 +538,8 @@ module tb_seoul_trk;
     prev_pose_valid = pose_valid;
     prev_pose_ready = pose_ready;
     prev_pose = {pose_tag, pose_data};
-    if (core_reset) begin
-      armed = 1'b1;
-    end
-    core_reset_prev = core_reset;
+    prev_level = level;
+    prev_fire = {pose_fire, rec_fire, cam_fire};
   end
 
   task automatic wait_core(int cycles);
@@ -690,6 +729,7 @@ module tb_seoul_trk;
   int lanes;
   bit core_quiet;
   bit bist_requested;
+  logic [3:0] frame_dropped_expected;
 
   function automatic bit is_camera_register(logic [7:0] address);
     return address[7:4] >= 4'd1 && address[7:4] <= 4'd4 && address[3:0] <= 4'd8;
@@ -971,7 +1011,7 @@ module tb_seoul_trk;
     end
   endtask
 
-  task automatic do_check_many();
+  task automatic do_check_many(input string what);
     int ids [$];
     int result;
     int node;
@@ -984,7 +1024,7 @@ module tb_seoul_trk;
       ring_wait(ids[i], result, value);
       node = agent_nodes[i];
       address = agent_addresses[i];
-      judge_read(node, address, value, result == PACKET_CLEAN, shadow_value(node, address), shadow_known(node, address), "against the bench's copy");
+      judge_read(node, address, value, result == PACKET_CLEAN, shadow_value(node, address), shadow_known(node, address), what);
       if (node != NODE_TOP && address < 8 && cam_known[node - 2][address] == 32'h0) begin
         cam_value[node - 2][address] = value;
       end
@@ -1036,7 +1076,7 @@ module tb_seoul_trk;
           do_write_many(agent_node);
         end
         OP_CHECK_MANY: begin
-          do_check_many();
+          do_check_many(agent_what);
         end
         default: begin
           agent_addresses.delete();
@@ -1115,14 +1155,30 @@ module tb_seoul_trk;
     foreach (addresses[i]) begin
       agent_nodes.push_back(node);
     end
-    agent(OP_CHECK_MANY, node, 8'h0, 32'h0, 32'h0, 0, "");
+    agent(OP_CHECK_MANY, node, 8'h0, 32'h0, 32'h0, 0, "against the bench's copy");
   endtask
 
   // reads of several nodes in one pipeline, compared with the shadow
-  task automatic check_list(input int nodes [$], input logic [7:0] addresses [$]);
+  task automatic check_list(input int nodes [$], input logic [7:0] addresses [$], input string what = "against the bench's copy");
     agent_addresses = addresses;
     agent_nodes = nodes;
-    agent(OP_CHECK_MANY, NODE_TOP, 8'h0, 32'h0, 32'h0, 0, "");
+    agent(OP_CHECK_MANY, NODE_TOP, 8'h0, 32'h0, 32'h0, 0, what);
+  endtask
+
+  // frame_dropped and bist_busy of every partition read clear
+  task automatic expect_no_drop(input string what);
+    int nodes [$];
+    logic [7:0] addresses [$];
+    for (int c = 0; c < 4; c++) begin
+      cam_value[c][CAM_REG_STATUS] = 32'h0;
+      cam_known[c][CAM_REG_STATUS] = 32'h5;
+      nodes.push_back(c + 2);
+      addresses.push_back(CAM_REG_STATUS);
+    end
+    check_list(nodes, addresses, what);
+    for (int c = 0; c < 4; c++) begin
+      cam_known[c][CAM_REG_STATUS] = 32'h0;
+    end
   endtask
 
   task automatic write_configuration(input string file);
@@ -1497,6 +1553,8 @@ module tb_seoul_trk;
     end
     poll_stopped();
     read_identity();
+    wait_until(UNTIL_STREAMS, 0, 1000);
+    expect_no_drop("frame_dropped after the flush beat, which the partition discards after the core reset");
     write_configuration("ring.hex");
   endtask
 
@@ -1516,8 +1574,8 @@ module tb_seoul_trk;
     addresses.push_back(REG_FRAMES);
     load_status_file(nodes, addresses);
     for (int c = 0; c < 4; c++) begin
-      cam_value[c][CAM_REG_STATUS] = 32'h8;
-      cam_known[c][CAM_REG_STATUS] = 32'h9;
+      cam_value[c][CAM_REG_STATUS] = {28'h0, 1'b1, frame_dropped_expected[c], 2'b00};
+      cam_known[c][CAM_REG_STATUS] = 32'hD;
       cam_value[c][CAM_REG_SAMPLES] = 32'(samples_expected[c]);
       cam_known[c][CAM_REG_SAMPLES] = samples_known ? 32'hFFFF_FFFF : 32'h0;
       cam_known[c][CAM_REG_SAMPLE_CYCLES] = 32'h0;
@@ -1695,9 +1753,7 @@ module tb_seoul_trk;
     end
     wait_until(UNTIL_POSES, expect_count, 60000);
     wait_until(UNTIL_STREAMS, 0, 20000);
-    for (int c = 0; c < 4; c++) begin
-      expect_register(c + 2, CAM_REG_STATUS, (c == 1) ? 32'h4 : 32'h0, 32'h4, "frame_dropped");
-    end
+    frame_dropped_expected = 4'b0010;
   endtask
 
   task automatic run_pose_stall();
@@ -1731,6 +1787,12 @@ module tb_seoul_trk;
     wait_until(UNTIL_POSES, expect_count, 20000);
   endtask
 
+  // a keyframe taken from cut parts would be active once its switch had time to end
+  task automatic expect_no_keyframe(input string what);
+    wait_core(SWITCH_CYCLES_PER_RECORD * record_count + 1000);
+    expect_register(NODE_TOP, REG_STATUS, 32'h0, 32'h42, what);
+  endtask
+
   // resets in the middle of traffic; every cut keyframe is sent under another tag
   task automatic reset_mid_keyframe(input int kind, input logic [7:0] tag);
     load_keyframe("kf0.hex");
@@ -1740,8 +1802,7 @@ module tb_seoul_trk;
     apply_reset(kind, 1'b1);
     wait_until(UNTIL_RECORDS, 0, 20000);
     resume_run(kind);
-    wait_core(50);
-    expect_status(KEYFRAME_ACTIVE, 1'b0, "keyframe_active after a reset that cut the only keyframe");
+    expect_no_keyframe("keyframe_active and keyframe_rejected after the rest of a keyframe cut by the reset");
   endtask
 
   task automatic reset_mid_switch(input int kind, input logic [7:0] tag);
@@ -1755,8 +1816,7 @@ module tb_seoul_trk;
     end
     apply_reset(kind, 1'b0);
     resume_run(kind);
-    wait_core(50);
-    expect_status(KEYFRAME_ACTIVE, 1'b0, "keyframe_active after a reset during the only keyframe switch");
+    expect_no_keyframe("keyframe_active and keyframe_rejected after a reset during the only keyframe switch");
   endtask
 
   // beat 1,001 of camera 1 is offered in the cycle the reset is asserted and held through it
@@ -1766,6 +1826,8 @@ module tb_seoul_trk;
     apply_reset(kind, 1'b1);
     wait_until(UNTIL_STREAMS, 0, 40000);
     resume_run(kind);
+    wait_core(100);
+    expect_no_drop("frame_dropped after the rest of a frame cut by the reset, which the partition discards");
   endtask
 
   task automatic reset_mid_iteration(input int kind, input logic [7:0] tag, input int frame, input int number);
@@ -1856,13 +1918,13 @@ module tb_seoul_trk;
     set_run(1'b1);
   endtask
 
-  // a keyframe header and a frame offered while the reset is asserted; the frame is discarded
+  // a keyframe and a frame offered while the reset holds the ports closed; beats offered before reset edge 3 would be taken and lost
   task automatic reset_then_traffic(input int kind, input int frame, input int number);
     load_keyframe("kf0.hex");
     fork
       apply_reset(kind, 1'b0);
       begin
-        wait_core(2);
+        wait_core(RESET_ENTRY_EDGE + 2);
         queue_records(0, record_count);
         start_frame(frame, number);
       end
@@ -1997,7 +2059,6 @@ module tb_seoul_trk;
     ring_write(NODE_TOP, REG_CONTROL, 32'h2);
     hold_ready_from = core_cycle + 10;
     hold_ready_to = core_cycle + 2000;
-    samples_known = 1'b0;
     queue_records(half, record_count - half);
     start_frame(0, 0);
     poll_status(BIST_DONE, 1'b1, 4000, "bist_done");
@@ -2012,10 +2073,11 @@ module tb_seoul_trk;
     wait_until(UNTIL_STREAMS, 0, 40000);
     wait_until(UNTIL_RECORDS, 0, 20000);
 
-    // the first whole keyframe after BIST is kept
+    // with run set the rest of the cut keyframe still gives no switch, and the first whole keyframe after BIST is kept
     expect_poses(0, expect_count);
     poll_stopped();
     set_run(1'b1);
+    expect_no_keyframe("keyframe_active and keyframe_rejected after the rest of a keyframe cut by BIST");
     send_keyframe("kf0.hex");
     wait_switch();
     send_frame(1, 1);
@@ -2171,8 +2233,10 @@ module tb_seoul_trk;
     core_cycle = 0;
     ring_cycle = 0;
     armed = 1'b0;
-    core_reset_prev = 1'b0;
+    reset_edges = 0;
     release_edges = 0;
+    reset_settled = 1'b0;
+    reset_reported = 1'b0;
     power_from_cycle = -1;
     power_to_cycle = -1;
     hold_ready_from = -1;
@@ -2192,6 +2256,7 @@ module tb_seoul_trk;
       keyframe_ambiguous[t] = 1'b0;
     end
     cam_trackable = 4'b0000;
+    frame_dropped_expected = 4'b0000;
     cams_streaming = 0;
     records_sending = 0;
     poses_taken = 0;
