@@ -624,6 +624,13 @@ Die size
 The record SRAMs (20.33 x 166.6 um each) stand side by side in the column's
 north half.
 
+The trial netlists are larger than these estimates (``runs/first_synthesis.rst``):
+38,900 cells in ``trk_cam`` and 39,500 of the top's own. With the same 53%
+starting utilization and the SRAM row setting the partition's width, the
+partition is 178.4 x 182.5 um and the die 509.8 x 382.3 um, still 4:3 with
+12 um channels. The outlines are fixed at RTL freeze from the synthesized
+areas of that netlist.
+
 Port budgets
 ~~~~~~~~~~~~
 
