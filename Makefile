@@ -10,7 +10,7 @@ design = python3 scripts/design_files.py get designs/$(1).json $(2)
 rtl = $(shell $(call design,$(1),files))
 
 .DELETE_ON_ERROR:
-.PHONY: all designs check-designs synth equivalence sim units flow signoff $(addprefix signoff-,$(LEVELS)) \
+.PHONY: all designs check-designs synth equivalence sim units check-targets check-targets-bad flow signoff $(addprefix signoff-,$(LEVELS)) \
 	ci ci-function ci-early ci-equivalence FORCE
 
 all: synth
@@ -69,6 +69,20 @@ signoff-trk_cam: build/trk_cam/synth/netlist.v build/trk_cam/6_final.def build/t
 
 signoff-seoul_trk: signoff-trk_cam build/seoul_trk/synth/netlist.v build/seoul_trk/6_final.def build/seoul_trk/6_final.gds
 	signoff run signoff/seoul_trk.toml
+
+# targets of the specification that sign-off does not measure: cell counts and the SLVT share
+TARGET_STAGE ?= 3_place
+
+check-targets: $(foreach level,$(LEVELS),build/$(level)/synth/netlist.v build/$(level)/$(TARGET_STAGE).v)
+	status=0; $(foreach level,$(LEVELS),python3 scripts/check_targets.py --level $(level) \
+		--synth-results build/$(level)/synth/results.txt --netlist build/$(level)/$(TARGET_STAGE).v || status=1;) exit $$status
+
+# the same check must fail on a netlist whose cells are turned to SLVT
+check-targets-bad: build/trk_cam/synth/netlist.v build/trk_cam/$(TARGET_STAGE).v
+	@mkdir -p build/checks
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' build/trk_cam/$(TARGET_STAGE).v > build/checks/slvt_heavy.v
+	! python3 scripts/check_targets.py --level trk_cam --synth-results build/trk_cam/synth/results.txt \
+		--netlist build/checks/slvt_heavy.v
 
 # unit benches of the RTL blocks, in both simulators
 UNIT_FOLDERS = infra sampler cam arith top
