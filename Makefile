@@ -1,6 +1,7 @@
 include tools/tools.mk
 -include flow/flow.mk
 -include model/Makefile.inc
+include scripts/checks.mk
 
 LEVELS = trk_cam seoul_trk
 PERIOD_NS = 0.94

@@ -503,7 +503,7 @@ reset, unmodified, because the nodes' parsers are held idle.
        through its next ``cam_last``; with ``run`` still set the core copies
        the configuration again and resumes
    * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles
+     - 8 ``ring_clk`` cycles, ``ring_in`` idle
      - ``run`` and the BIST request cleared; the core finishes its frame and
        stops; configuration kept; a packet cut by the reset is lost; a packet
        whose header arrives in the first cycle after the release is parsed

@@ -526,7 +526,7 @@ level is set (the core changes that data only while it is not stopped).
        discards beats through its next ``cam_last``. If ``run`` is still set
        the core copies the configuration again.
    * - ``ring_rst_n`` alone
-     - 4 ``ring_clk`` cycles
+     - 8 ``ring_clk`` cycles, ``ring_in`` idle
      - clears ``run``, the pending BIST request and the ring parsers. The
        core finishes the frame it is tracking and stops. Configuration
        registers are not reset and keep their values. A packet cut by the
@@ -538,7 +538,11 @@ level is set (the core changes that data only while it is not stopped).
 
 The lengths cover the two synchronizer stages, the partition's extra stage
 and one cycle of synchronous reset in every domain, with margin for a
-``ring_clk`` edge that falls between ``core_clk`` edges.
+``ring_clk`` edge that falls between ``core_clk`` edges. The ring's byte path
+has no reset, so that a packet can follow the reset at once; with
+``ring_in`` idle for the 8 cycles of a ring reset, the seven stages from
+``ring_in`` to ``ring_out`` hold idle bytes when it ends, also after
+power-up.
 
 BIST
 ~~~~
