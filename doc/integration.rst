@@ -1,0 +1,112 @@
+Integration notes
+=================
+
+These notes are for the team that places ``seoul_trk`` in the SoC. The
+ports, registers and their rules are in ``doc/interface.rst``, and the
+function in ``doc/spec.rst``.
+
+Hand-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Made by
+     - Notes
+   * - GDS of ``seoul_trk`` with the four partitions merged
+     - the layout flow's final stage
+     - not built yet
+   * - LEF abstract and Liberty of ``trk_cam`` (slow, typical, fast)
+     - ``make views``
+     - each corner written in a session of its own, without drivers on the
+       ports
+   * - netlists of both levels
+     - the layout flow
+     - with scan stitched
+   * - SPEF of both levels
+     - the sign-off command's extraction
+     - not built yet
+   * - SDC of each level and mode
+     - ``constraints/``
+     - ``func`` and ``shift``
+   * - IR maps at 1.25 times peak
+     - the sign-off command's voltage results
+     - not built yet
+
+The SRAM views (``fakeram_256x128``, ``fakeram7_2048x39``) are the ASAP7
+platform's and have a typical timing view only, so every figure that rests
+on them is an estimate.
+
+Placement in the SoC
+--------------------
+
+The block is a 4:3 rectangle with its long side south. All wide interfaces
+sit on the south edge in the perception fabric's order, from west to east:
+cameras 0 to 3, then the record port, then the pose port. Clocks, resets,
+the register ring and scan sit on the west edge. Signals use M1 to M7, and
+M8 and M9 carry power only. Supply enters only at the SoC's bumps, a 50 um
+array with VDD and VSS alternating, whose footprints feed the block's M9
+straps. The block has no supply pins of its own.
+
+The fabric's repeater flops drive and take the south-edge ports. The
+budgets count from the mean arrival of ``core_clk`` at the block's
+registers: 420 ps on the camera streams, 470 ps on the record port and
+380 ps on the pose port, each way. The ring ports have 5.0 ns on
+``ring_clk``.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 1.064 GHz in operation and at 100 MHz during scan
+shift. ``ring_clk`` runs at 100 MHz and is asynchronous to ``core_clk``.
+Both resets are asynchronous at the pins and active low. Hold
+``core_rst_n`` low for at least 8 ``core_clk`` cycles and ``ring_rst_n``
+for at least 8 ``ring_clk`` cycles with ``ring_in`` idle (0x00). The readies
+fall at the third ``core_clk`` edge that sees ``core_rst_n`` low, so a
+source that keeps sending during that time loses the beats taken then.
+
+Bring-up
+--------
+
+1. Release both resets. Read ``ID`` (0x54524B54) over the ring at hop 1 to
+   check the ring.
+2. Write every configuration register: ``ITERATIONS``, ``HUBER``,
+   ``DAMPING``, ``PIVOT_FLOOR``, ``JAC_SHIFT`` and the nine registers of each
+   camera. They have no reset.
+3. Set ``CONTROL.run``.
+4. Send a keyframe on the record port: three header beats with the initial
+   rig pose and the keyframe tag, then the records, the last with
+   ``rec_last``.
+5. Each partition discards its stream through the next ``camN_last`` after
+   a reset. A camera source that starts together with the block can send a
+   single beat with ``camN_last`` set to end that discard at once, else the
+   first frame is dropped.
+6. Stream frames. Every pose on the pose port carries the tag of the
+   keyframe it was tracked against.
+
+To change the configuration or start BIST, clear ``run``, poll
+``STATUS.stopped`` until it is set (the core first finishes the frame it
+tracks), write, and set ``run`` again. Writes made while ``run`` is set or
+before ``stopped`` rises are refused without a sign.
+
+BIST
+----
+
+Write ``CONTROL.bist = 1`` while stopped. The block holds every ready low,
+tests its 34 SRAMs with March C- (about 20,500 ``core_clk`` cycles, set by
+the record SRAMs), and then sets ``STATUS.bist_done``. ``STATUS.bist_fail``
+tells whether any SRAM failed. The top's ``BIST_FAIL`` register names its
+failing record SRAMs, and each partition's ``BIST_FAIL`` register (hops 2 to
+5) its failing banks. BIST clears the keyframe and the frames, so a keyframe
+must be sent again afterwards.
+
+Scan
+----
+
+``scan_en`` selects shift for every scan flip-flop and opens every clock
+gate. ``scan_in`` and ``scan_out`` carry 19 chains: four a partition (three
+on ``core_clk``, one on ``ring_clk``) and three of the top's own (two on
+``core_clk``, one on ``ring_clk``). The chains invert, because the kit's
+scan flip-flops have an inverting output; ``make scan-shift`` gives each
+chain's length and inversion.
