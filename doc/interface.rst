@@ -376,8 +376,8 @@ Registers marked held are captured in the ring domain only while
 ``frame_realigned`` stay set until a core reset, ``degenerate`` until the
 next keyframe switch or core reset, ``bist_done`` and ``bist_fail`` until the
 next BIST or core reset. ``bist_fail`` is set when any SRAM of the top or of
-a partition failed. The held data is cleared 64 ``core_clk`` cycles after a
-core reset, before ``stopped`` rises, so the ring never captures it while it
+a partition failed. The held data, every field of ``FRAMES`` with the active tag
+included, is cleared 64 ``core_clk`` cycles after a core reset, before ``stopped`` rises, so the ring never captures it while it
 changes. ``UPDATE_MAX`` saturates at 32,768.
 
 Registers of trk_cam

@@ -4,7 +4,7 @@ module tb_seoul_trk;
 
   localparam int BEATS = 3000;
   localparam int CORE_RESET_CYCLES = 8;
-  localparam int RING_RESET_CYCLES = 4;
+  localparam int RING_RESET_CYCLES = 8;
   localparam int RING_LATENCY = 7;
   localparam int RESET_ENTRY_EDGE = 3;
   localparam int REC_READY_CYCLE = 3;
@@ -251,6 +251,7 @@ module tb_seoul_trk;
   int iterations_shadow;
   longint samples_expected [4];
   bit samples_known;
+  int interval_floor [4];
 
   // core domain monitor
   bit armed;
@@ -299,6 +300,10 @@ module tb_seoul_trk;
     return text;
   endfunction
 
+  function automatic int max_int(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
   function automatic void take_pose(logic [199:0] pose);
     logic [199:0] want;
     int tag;
@@ -318,6 +323,9 @@ module tb_seoul_trk;
     if (keyframe_known[tag] && !keyframe_ambiguous[tag]) begin
       for (int c = 0; c < 4; c++) begin
         samples_expected[c] += longint'(keyframe_records[tag][c]) * iterations_shadow;
+        if (iterations_shadow > 1 && keyframe_records[tag][c] > 0) begin
+          interval_floor[c] = max_int(interval_floor[c], (keyframe_records[tag][c] + lanes - 1) / lanes);
+        end
       end
     end
     else begin
@@ -771,6 +779,7 @@ module tb_seoul_trk;
         cam_known[c][a] = 32'h0;
       end
       samples_expected[c] = 0;
+      interval_floor[c] = 0;
     end
     samples_known = 1'b1;
     core_quiet = 1'b0;
@@ -1265,7 +1274,9 @@ module tb_seoul_trk;
     int count;
     int i;
     forever begin
-      @(negedge core_clk);
+      if (record_jobs.size() == 0) begin
+        @(negedge core_clk);
+      end
       if (record_jobs.size() != 0) begin
         first = record_jobs.pop_front();
         count = record_jobs.pop_front();
@@ -1287,9 +1298,13 @@ module tb_seoul_trk;
             i++;
           end
         end
-        rec_valid = 1'b0;
-        rec_head = 1'b0;
-        rec_last = 1'b0;
+
+        // a queued job follows without an idle cycle
+        if (record_jobs.size() == 0) begin
+          rec_valid = 1'b0;
+          rec_head = 1'b0;
+          rec_last = 1'b0;
+        end
         records_sending--;
       end
     end
@@ -1444,12 +1459,51 @@ module tb_seoul_trk;
     shadow_after_core_reset();
   endtask
 
+  // probe: a read of ID enters ring_in in the last cycle of the reset
+  bit ring_reset_probe = 1'b0;
+  int ring_probe_id;
+
   task automatic ring_reset(input int cycles);
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
-    repeat (cycles) @(negedge ring_clk);
+    repeat (cycles - 1) @(negedge ring_clk);
+    if (ring_reset_probe) begin
+      ring_probe_id = ring_push({4'h1, 4'(NODE_TOP)}, REG_ID, 32'h0);
+      ring_reset_probe = 1'b0;
+    end
+    @(negedge ring_clk);
     ring_rst_n = 1'b1;
     shadow_after_ring_reset();
+  endtask
+
+  // Each reset is driven by a process of its own instead of a fork, because Verilator loses a fork's join
+  // state when it splits the long schedule task into several functions.
+  bit core_reset_busy = 1'b0;
+  bit ring_reset_busy = 1'b0;
+
+  initial begin
+    forever begin
+      wait (core_reset_busy);
+      core_reset_now(CORE_RESET_CYCLES);
+      core_reset_busy = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (ring_reset_busy);
+      ring_reset(RING_RESET_CYCLES);
+      ring_reset_busy = 1'b0;
+    end
+  end
+
+  function automatic void start_reset(int kind);
+    core_reset_busy = (kind != RESET_RING);
+    ring_reset_busy = (kind != RESET_CORE);
+  endfunction
+
+  task automatic wait_reset();
+    wait (!core_reset_busy && !ring_reset_busy);
   endtask
 
   // now: assert in this core cycle, else at the next falling edge
@@ -1457,16 +1511,8 @@ module tb_seoul_trk;
     if (!now) begin
       @(negedge core_clk);
     end
-    case (kind)
-      RESET_CORE: core_reset_now(CORE_RESET_CYCLES);
-      RESET_RING: ring_reset(RING_RESET_CYCLES);
-      default: begin
-        fork
-          core_reset_now(CORE_RESET_CYCLES);
-          ring_reset(RING_RESET_CYCLES);
-        join
-      end
-    endcase
+    start_reset(kind);
+    wait_reset();
   endtask
 
   // after a reset that reached the ring, run is set again
@@ -1527,31 +1573,75 @@ module tb_seoul_trk;
     end
   endtask
 
+  // STATUS, the held registers and the partition counters after a core reset, once stopped is set
+  function automatic logic [31:0] held_bits(logic [7:0] address);
+    case (address)
+      REG_FRAMES: return 32'hFF_FFFF;
+      REG_COUNT: return 32'hFFF;
+      REG_BIST_FAIL: return 32'h3;
+      REG_UPDATE_MAX: return 32'hFFFF;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  task automatic expect_cleared(input string what);
+    int nodes [$];
+    logic [7:0] addresses [$];
+    top_value[REG_STATUS] = 32'h1;
+    top_known[REG_STATUS] = 32'hFF;
+    nodes.push_back(NODE_TOP);
+    addresses.push_back(REG_STATUS);
+    for (int a = REG_FRAMES; a <= REG_UPDATE_MAX; a++) begin
+      top_value[a] = 32'h0;
+      top_known[a] = held_bits(a[7:0]);
+      nodes.push_back(NODE_TOP);
+      addresses.push_back(a[7:0]);
+    end
+    for (int c = 0; c < 4; c++) begin
+      cam_value[c][CAM_REG_STATUS] = 32'h8;
+      cam_known[c][CAM_REG_STATUS] = 32'h9;
+      cam_value[c][CAM_REG_SAMPLES] = 32'h0;
+      cam_known[c][CAM_REG_SAMPLES] = 32'hFFFF_FFFF;
+      cam_value[c][CAM_REG_SAMPLE_CYCLES] = 32'h0;
+      cam_known[c][CAM_REG_SAMPLE_CYCLES] = 32'hFFFF_FFFF;
+      cam_value[c][CAM_REG_ITERATION_MAX] = 32'h0;
+      cam_known[c][CAM_REG_ITERATION_MAX] = 32'hFFFF;
+      for (int a = CAM_REG_STATUS; a <= CAM_REG_ITERATION_MAX; a++) begin
+        if (a != CAM_REG_BIST_FAIL) begin
+          nodes.push_back(c + 2);
+          addresses.push_back(a[7:0]);
+        end
+      end
+    end
+    check_list(nodes, addresses, what);
+    top_known[REG_STATUS] = 32'h0;
+    for (int a = REG_FRAMES; a <= REG_UPDATE_MAX; a++) begin
+      top_known[a] = 32'h0;
+    end
+    for (int c = 0; c < 4; c++) begin
+      for (int a = 1; a < 6; a++) begin
+        cam_known[c][a] = 32'h0;
+      end
+    end
+  endtask
+
   // both resets from time zero at their shortest, with a ring read and the stream flush offered from the first cycle after them
   task automatic bring_up();
-    int id;
     int result;
     logic [31:0] value;
-    fork
-      begin
-        repeat (CORE_RESET_CYCLES - 1) @(negedge core_clk);
-        flush_streams();
-        @(negedge core_clk);
-        core_rst_n = 1'b1;
-      end
-      begin
-        @(negedge ring_clk);
-        repeat (RING_RESET_CYCLES - 1) @(negedge ring_clk);
-        id = ring_push({4'h1, 4'(NODE_TOP)}, REG_ID, 32'h0);
-        @(negedge ring_clk);
-        ring_rst_n = 1'b1;
-      end
-    join
-    ring_wait(id, result, value);
+    ring_reset_probe = 1'b1;
+    start_reset(RESET_RING);
+    repeat (CORE_RESET_CYCLES - 1) @(negedge core_clk);
+    flush_streams();
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_reset();
+    ring_wait(ring_probe_id, result, value);
     if (result != PACKET_CLEAN || value !== TOP_ID) begin
       fail($sformatf("a read of ID sent in the first ring cycle after ring_rst_n rose returned %08h", value));
     end
     poll_stopped();
+    expect_cleared("after the core reset at power-up");
     read_identity();
     wait_until(UNTIL_STREAMS, 0, 1000);
     expect_no_drop("frame_dropped after the flush beat, which the partition discards after the core reset");
@@ -1579,7 +1669,8 @@ module tb_seoul_trk;
       cam_value[c][CAM_REG_SAMPLES] = 32'(samples_expected[c]);
       cam_known[c][CAM_REG_SAMPLES] = samples_known ? 32'hFFFF_FFFF : 32'h0;
       cam_known[c][CAM_REG_SAMPLE_CYCLES] = 32'h0;
-      for (int a = CAM_REG_STATUS; a <= CAM_REG_SAMPLE_CYCLES; a++) begin
+      cam_known[c][CAM_REG_ITERATION_MAX] = 32'h0;
+      for (int a = CAM_REG_STATUS; a <= CAM_REG_ITERATION_MAX; a++) begin
         if (a != CAM_REG_BIST_FAIL) begin
           nodes.push_back(c + 2);
           addresses.push_back(a[7:0]);
@@ -1592,6 +1683,12 @@ module tb_seoul_trk;
       cycles = cam_value[c][CAM_REG_SAMPLE_CYCLES];
       if (cycles * lanes < samples) begin
         fail($sformatf("u_cam%0d SAMPLE_CYCLES %0d is below SAMPLES %0d / LANES %0d", c, cycles, samples, lanes));
+      end
+
+      // an iteration interval holds at least the sampling of that frame's pixels
+      if (int'(cam_value[c][CAM_REG_ITERATION_MAX][15:0]) < interval_floor[c]) begin
+        fail($sformatf("u_cam%0d ITERATION_MAX %0d is below %0d, the sampling cycles of a tracked frame with several iterations",
+                       c, cam_value[c][CAM_REG_ITERATION_MAX][15:0], interval_floor[c]));
       end
     end
   endtask
@@ -1778,10 +1875,15 @@ module tb_seoul_trk;
     wait_until(UNTIL_POSES, expect_count, 20000);
   endtask
 
+  // the keyframe twice in a row, so a header beat follows rec_last at once; the second switch gives the same rows and rig pose
   task automatic run_conflicts();
     set_run(1'b1);
     expect_poses(0, expect_count);
-    send_keyframe("kf0.hex");
+    load_keyframe("kf0.hex");
+    queue_records(0, record_count);
+    queue_records(0, record_count);
+    switch_target = switch_reads + 2;
+    wait_until(UNTIL_RECORDS, 0, 40000);
     wait_switch();
     send_frame(0, 0);
     wait_until(UNTIL_POSES, expect_count, 20000);
@@ -1921,14 +2023,12 @@ module tb_seoul_trk;
   // a keyframe and a frame offered while the reset holds the ports closed; beats offered before reset edge 3 would be taken and lost
   task automatic reset_then_traffic(input int kind, input int frame, input int number);
     load_keyframe("kf0.hex");
-    fork
-      apply_reset(kind, 1'b0);
-      begin
-        wait_core(RESET_ENTRY_EDGE + 2);
-        queue_records(0, record_count);
-        start_frame(frame, number);
-      end
-    join
+    @(negedge core_clk);
+    start_reset(kind);
+    wait_core(RESET_ENTRY_EDGE + 1);
+    queue_records(0, record_count);
+    start_frame(frame, number);
+    wait_reset();
     wait_until(UNTIL_RECORDS, 0, 20000);
     wait_until(UNTIL_STREAMS, 0, 40000);
     resume_run(kind);
@@ -2029,6 +2129,32 @@ module tb_seoul_trk;
   endtask
 
   // BIST
+  task automatic expect_partition_bist_busy();
+    int nodes [$];
+    logic [7:0] addresses [$];
+    logic [3:0] busy_seen;
+    int start;
+    for (int c = 0; c < 4; c++) begin
+      nodes.push_back(c + 2);
+      addresses.push_back(CAM_REG_STATUS);
+    end
+    busy_seen = 4'b0000;
+    start = ring_cycle;
+    while (busy_seen != 4'b1111) begin
+      for (int c = 0; c < 4; c++) begin
+        cam_known[c][CAM_REG_STATUS] = 32'h0;
+      end
+      check_list(nodes, addresses);
+      for (int c = 0; c < 4; c++) begin
+        busy_seen[c] |= (cam_value[c][CAM_REG_STATUS][CAM_BIST_BUSY] === 1'b1);
+      end
+      if (ring_cycle - start > 1000) begin
+        fail($sformatf("bist_busy did not read 1 in every partition within 1000 ring cycles of the BIST request (seen %b)", busy_seen));
+        break;
+      end
+    end
+  endtask
+
   task automatic run_bist();
     int half;
 
@@ -2061,6 +2187,8 @@ module tb_seoul_trk;
     hold_ready_to = core_cycle + 2000;
     queue_records(half, record_count - half);
     start_frame(0, 0);
+    poll_status(BIST_BUSY, 1'b1, 400, "bist_busy after the BIST request");
+    expect_partition_bist_busy();
     poll_status(BIST_DONE, 1'b1, 4000, "bist_done");
     bist_requested = 1'b0;
     expect_register(NODE_TOP, REG_STATUS, 32'h11, 32'hFB, "STATUS after BIST");
@@ -2189,6 +2317,13 @@ module tb_seoul_trk;
     expect_status(BIST_BUSY, 1'b0, "bist_busy after bist was refused");
     set_run(1'b0);
     write_configuration("ring.hex");
+
+    // run set and cleared again by the next packet, before the core has stopped
+    addresses = '{REG_CONTROL, REG_CONTROL};
+    values = '{32'h1, 32'h0};
+    write_many(NODE_TOP, addresses, values);
+    poll_stopped();
+    expect_register(NODE_TOP, REG_STATUS, 32'h1, 32'hFF, "STATUS after run was set and cleared at once");
 
     // run cleared during a keyframe switch: writes are refused until stopped is set
     if (expect_count > 0) begin
