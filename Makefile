@@ -60,7 +60,7 @@ sim:
 	done
 
 # layout, by the rules of flow/flow.mk
-flow: place views
+flow: gds views
 
 # sign-off of every level, the partition first
 signoff: $(addprefix signoff-,$(LEVELS))
@@ -94,7 +94,7 @@ units:
 # continuous integration
 # The partition is laid out through global placement, its constraints are checked there and the
 # top's on its netlist, and the placed netlist is proved equal to the RTL.
-CI_CHECKS = lock,design,bench
+CI_CHECKS = lock,design,bench,mutants
 CI_PLACED = build/trk_cam/3_place_gp
 
 # each step runs even after a failure, and the last line counts both

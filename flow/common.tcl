@@ -50,6 +50,18 @@ proc open_stage {stage corner} {
   read_db $build/$stage.odb
 }
 
+# setup at SS and hold at FF in one session, for the repairs after the clock tree
+proc open_stage_corners {stage corners} {
+  global build block_libs
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [kit_libs $corner {LVT RVT SLVT}] [dict get $block_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $build/$stage.odb
+}
+
 proc save_stage {stage} {
   global build
   write_db $build/$stage.odb
@@ -193,4 +205,67 @@ proc partitions_by_camera {master_name} {
     dict set found $camera $inst
   }
   return $found
+}
+
+# worst and total slack, setup and hold, at each corner of the session
+proc timing_figures {} {
+  set text {}
+  foreach scene [sta::scenes] {
+    lappend text [format "%s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" [$scene name] \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  join $text "; "
+}
+
+# SLVT share, held under the cap by moving the cells with the most slack back to LVT
+proc hold_slvt_share {} {
+  global slvt_cells slvt_share_max
+  set logic_cells 0
+  set slvt {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    incr logic_cells
+    if {[string match $slvt_cells [$master getName]]} {
+      set slack 1e30
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set slack [expr {min($slack, [get_property [sta::db_to_sta_pin $iterm] slack_max])}]
+        }
+      }
+      lappend slvt [list $slack $inst]
+    }
+  }
+  set excess [expr {[llength $slvt] - int($slvt_share_max * $logic_cells)}]
+  foreach item [lrange [lsort -real -decreasing -index 0 $slvt] 0 [expr {$excess - 1}]] {
+    set inst [lindex $item 1]
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
+  }
+  set slvt_count [expr {[llength $slvt] - max(0, $excess)}]
+  format "SLVT: %d of %d cells, %.1f%% (held under %.0f%% here, %d moved back to LVT)" \
+    $slvt_count $logic_cells [expr {100.0 * $slvt_count / $logic_cells}] [expr {100 * $slvt_share_max}] [expr {max(0, $excess)}]
+}
+
+# setup repair after the tree, on LVT and RVT and then with SLVT where paths still fail
+# Without -skip_size_down the repair's first pass, which sizes every cell at once, left the top 30 ps worse.
+proc repair_setup {margin} {
+  global dont_use_cells slvt_cells
+  repair_timing -setup -setup_margin $margin -skip_size_down -skip_vt_swap
+  if {[sta::worst_slack_cmd max] < 0} {
+    unset_dont_use $slvt_cells
+    set_dont_use $dont_use_cells
+    repair_timing -setup -setup_margin $margin -skip_size_down
+    set_dont_use $slvt_cells
+  }
+  hold_slvt_share
+}
+
+# slew, capacitance and fanout
+# repair_design passes over the nets of a port under case analysis, so scan_en, held low in this mode,
+# is freed for it. Its tree had been left with 41 loads on one BUFx2 (363 ps at SS).
+proc repair_electrical {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
 }

@@ -24,10 +24,13 @@ endef
 
 stamp = @scripts/stamp $@ $(filter-out FORCE,$^)
 
-.PHONY: floorplan place views ir bumps pictures check-floorplan check-floorplan-bad check-gates check-gates-bad FORCE
+.PHONY: floorplan place views route final gds ir bumps pictures check-floorplan check-floorplan-bad check-gates check-gates-bad FORCE
 floorplan: $(FLOW_BUILD)/trk_cam/2_floorplan.odb $(FLOW_BUILD)/seoul_trk/2_floorplan.odb
 place: $(FLOW_BUILD)/trk_cam/3_place.odb $(FLOW_BUILD)/seoul_trk/3_place.odb
 views: $(PARTITION_VIEWS)
+route: $(FLOW_BUILD)/trk_cam/5_2_route.odb $(FLOW_BUILD)/seoul_trk/5_2_route.odb
+final: $(FLOW_BUILD)/trk_cam/6_final.odb $(FLOW_BUILD)/seoul_trk/6_final.odb
+gds: $(FLOW_BUILD)/trk_cam/6_final.gds $(FLOW_BUILD)/seoul_trk/6_final.gds
 FORCE:
 
 # partition
@@ -59,7 +62,50 @@ $(FLOW_BUILD)/trk_cam/3_place.odb: $(FLOW_BUILD)/trk_cam/3_place.sig
 	$(call run_stage,trk_cam,3_place,flow/place_detail.tcl)
 	@python3 scripts/worst_paths.py trk_cam $(FLOW_BUILD)/trk_cam/reports/3_place_paths.tsv $(FLOW_BUILD)/trk_cam/reports/worst_paths.txt
 
-$(VIEWS)/views.sig: flow/views.tcl $(SDC_trk_cam) $(FLOW_BUILD)/trk_cam/3_place.odb $(SETTINGS_trk_cam) FORCE
+# clock tree, routing and the final database
+# $(call layout_stages,LEVEL,EXTRA_CLOCK_TREE_INPUTS)
+define layout_stages
+$(FLOW_BUILD)/$(1)/4_cts.sig: flow/clock_tree.tcl $(SDC_$(1)) $(FLOW_BUILD)/$(1)/3_place.odb $(SETTINGS_$(1)) $(2) FORCE
+	$$(stamp)
+$(FLOW_BUILD)/$(1)/4_cts.odb: $(FLOW_BUILD)/$(1)/4_cts.sig
+	$$(call run_stage,$(1),4_cts,flow/clock_tree.tcl)
+
+$(FLOW_BUILD)/$(1)/5_1_grt.sig: flow/route_global.tcl $(SDC_$(1)) $(FLOW_BUILD)/$(1)/4_cts.odb $(SETTINGS_$(1)) FORCE
+	$$(stamp)
+$(FLOW_BUILD)/$(1)/5_1_grt.odb: $(FLOW_BUILD)/$(1)/5_1_grt.sig
+	$$(call run_stage,$(1),5_1_grt,flow/route_global.tcl)
+
+$(FLOW_BUILD)/$(1)/5_2_route.sig: flow/route_detail.tcl $(SDC_$(1)) $(FLOW_BUILD)/$(1)/5_1_grt.odb $(SETTINGS_$(1)) FORCE
+	$$(stamp)
+$(FLOW_BUILD)/$(1)/5_2_route.odb: $(FLOW_BUILD)/$(1)/5_2_route.sig
+	$$(call run_stage,$(1),5_2_route,flow/route_detail.tcl)
+
+$(FLOW_BUILD)/$(1)/6_final.sig: flow/final.tcl $(SDC_$(1)) $(FLOW_BUILD)/$(1)/5_2_route.odb $(SETTINGS_$(1)) FORCE
+	$$(stamp)
+$(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.sig
+	$$(call run_stage,$(1),6_final,flow/final.tcl)
+endef
+
+# GDS: the routed DEF streamed by the open layout tool, with the kit's cells and the partitions' own GDS
+kit_files = $(shell printf 'source flow/kit.tcl\nputs [join $$%s]\n' $(1) | FLOW_HOME=$(FLOW_HOME) tclsh)
+KIT_LEFS = $(call kit_files,tech_lef) $(call kit_files,cell_lefs) $(call kit_files,slvt_lef) $(call kit_files,sram_lefs)
+KIT_GDS = $(call kit_files,kit_gds)
+# $(call stream,LEVEL,BLOCK_LEFS,BLOCK_GDS)
+define stream
+	@echo "layout: $(1) gds"
+	@klayout -zz -r flow/gds.py -rd tech=$(call kit_files,klayout_tech) -rd lefs="$(KIT_LEFS) $(2)" \
+	  -rd design=$(FLOW_BUILD)/$(1)/6_final.def -rd gds="$(KIT_GDS) $(3)" -rd top=$(1) -rd empty='fakeram.*' \
+	  -rd out=$(FLOW_BUILD)/$(1)/6_final.gds > $(FLOW_BUILD)/$(1)/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/logs/6_final_gds.log; rm -f $(FLOW_BUILD)/$(1)/6_final.gds; exit 1; }
+	@tail -1 $(FLOW_BUILD)/$(1)/logs/6_final_gds.log
+endef
+
+$(eval $(call layout_stages,trk_cam))
+$(FLOW_BUILD)/trk_cam/6_final.gds: $(FLOW_BUILD)/trk_cam/6_final.odb flow/gds.py flow/kit.tcl
+	$(call stream,trk_cam)
+
+# partition views from the routed partition, the abstract and each corner's timing in a session of its own
+$(VIEWS)/views.sig: flow/views.tcl $(SDC_trk_cam) $(FLOW_BUILD)/trk_cam/6_final.odb $(SETTINGS_trk_cam) FORCE
 	$(stamp)
 $(VIEWS)/trk_cam.lef: $(VIEWS)/views.sig
 	$(call run_stage,trk_cam,views_lef,flow/views.tcl,VIEW=lef)
@@ -95,8 +141,12 @@ $(FLOW_BUILD)/seoul_trk/3_place.odb: $(FLOW_BUILD)/seoul_trk/3_place.sig
 	$(call run_stage,seoul_trk,3_place,flow/place_detail.tcl)
 	@python3 scripts/worst_paths.py seoul_trk $(FLOW_BUILD)/seoul_trk/reports/3_place_paths.tsv $(FLOW_BUILD)/seoul_trk/reports/worst_paths.txt
 
+$(eval $(call layout_stages,seoul_trk,flow/seoul_trk/clock_trunk.tcl))
+$(FLOW_BUILD)/seoul_trk/6_final.gds: $(FLOW_BUILD)/seoul_trk/6_final.odb $(FLOW_BUILD)/trk_cam/6_final.gds $(VIEWS)/trk_cam.lef flow/gds.py flow/kit.tcl
+	$(call stream,seoul_trk,$(VIEWS)/trk_cam.lef,$(FLOW_BUILD)/trk_cam/6_final.gds)
+
 # DEF and netlist come with each database
-FLOW_STAGES := $(foreach level,trk_cam seoul_trk,$(foreach stage,2_floorplan 3_pdn 3_place_gp 3_place,$(FLOW_BUILD)/$(level)/$(stage)))
+FLOW_STAGES := $(foreach level,trk_cam seoul_trk,$(foreach stage,2_floorplan 3_pdn 3_place_gp 3_place 4_cts 5_1_grt 5_2_route 6_final,$(FLOW_BUILD)/$(level)/$(stage)))
 $(addsuffix .def,$(FLOW_STAGES)): %.def: %.odb ;
 $(addsuffix .v,$(FLOW_STAGES)): %.v: %.odb ;
 

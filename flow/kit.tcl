@@ -36,3 +36,9 @@ set rc_script $kit/setRC.tcl
 # the platform gives M8 and M9 no resistance, which the grid analysis needs (kohm per um, as setRC.tcl)
 set power_layer_rc {M8 8.4e-3 M9 8.9e-3}
 set tracks_script $kit/openRoad/make_tracks.tcl
+# fill without decaps, whose metal can break spacing to wires already routed
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set rcx_rules $kit/rcx_patterns.rules
+set kit_gds [list $kit/gds/asap7sc7p5t_28_R_220121a.gds $kit/gds/asap7sc7p5t_28_L_220121a.gds \
+  $kit/gds/asap7sc7p5t_28_SL_220121a.gds]
+set klayout_tech $kit/KLayout/asap7.lyt

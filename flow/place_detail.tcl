@@ -35,31 +35,8 @@ if {[sta::worst_slack_cmd max] < 0} {
   set_dont_use $slvt_cells
 }
 
-# SLVT share, held under the cap by moving the cells with the most slack back to LVT
-set logic_cells 0
-set slvt {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} continue
-  incr logic_cells
-  if {[string match $slvt_cells [$master getName]]} {
-    set slack 1e30
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set slack [expr {min($slack, [get_property [sta::db_to_sta_pin $iterm] slack_max])}]
-      }
-    }
-    lappend slvt [list $slack $inst]
-  }
-}
-set excess [expr {[llength $slvt] - int($slvt_share_max * $logic_cells)}]
-foreach item [lrange [lsort -real -decreasing -index 0 $slvt] 0 [expr {$excess - 1}]] {
-  set inst [lindex $item 1]
-  $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
-}
-set slvt_count [expr {[llength $slvt] - max(0, $excess)}]
-set slvt_share [format "SLVT: %d of %d cells, %.1f%% (held under %.0f%% here, %d moved back to LVT)" \
-  $slvt_count $logic_cells [expr {100.0 * $slvt_count / $logic_cells}] [expr {100 * $slvt_share_max}] [expr {max(0, $excess)}]]
+set slvt_share [hold_slvt_share]
+regexp {of (\d+) cells} $slvt_share -> logic_cells
 
 global_connect
 detailed_placement

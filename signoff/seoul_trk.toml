@@ -1,5 +1,7 @@
 include = ["signoff/seoul_trk.limits.toml", "signoff/seoul_trk_bumps.toml"]
 design = "designs/seoul_trk.json"
+# the top is timed, simulated and traced with its four partitions, so every tool gets twice its time-out
+patience = 2
 
 [files]
 synth = "build/seoul_trk/synth/netlist.v"

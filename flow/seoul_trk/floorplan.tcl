@@ -57,9 +57,10 @@ dict for {camera slot} $partition_slots {
   set inst [dict get $partitions $camera]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   $inst setPlacementStatus FIRM
-  # one row more on each side, so that no rail of the top touches the partition or ends beside it
+  # a row's height more on each side, so that no rail of the top touches the partition or ends beside it
   set box [$inst getBBox]
-  cut_rows_under [list [um [$box xMin]] [expr {[um [$box yMin]] - $row_height}] [um [$box xMax]] [expr {[um [$box yMax]] + $row_height}]]
+  cut_rows_under [list [expr {[um [$box xMin]] - $row_height}] [expr {[um [$box yMin]] - $row_height}] \
+    [expr {[um [$box xMax]] + $row_height}] [expr {[um [$box yMax]] + $row_height}]]
 }
 
 # address and control pins at the bottom, toward the top's logic
@@ -92,6 +93,11 @@ foreach region [list \
   [list $column_x [expr {$die_height / 2}] $die_width $die_height]] {
   create_blockage -soft -region $region
 }
+
+# no rows along the edges that carry pins, so that no rail, and no strap that ends on a rail, reaches the pins
+# A VSS rail on the die's south edge took its M5 straps under the pins there.
+cut_rows_under [list 0 0 $die_width $pin_edge_margin]
+cut_rows_under [list 0 $h_low $pin_edge_margin $h_high]
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master -halo_width_x 0 -halo_width_y 0
 

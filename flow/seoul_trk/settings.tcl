@@ -14,12 +14,15 @@ set channel_limit 12.0
 set aspect [expr {4.0 / 3.0}]
 # strip along the south edge where the top joins die pins to the partitions' stream pins
 set south_foot 5.4
+# band along the south edge and the mouth of H without rows, clear of the pins
+set pin_edge_margin 1.08
 set sram_master fakeram7_2048x39
 set sram_halo 2.0
 set macro_orientations {trk_cam R0 fakeram7_2048x39 {R180 MX}}
 set min_logic_band 100.0
 set pin_channel_share 0.5
-set pin_layers_hor {M4 M6}
+# the grid has M6 straps across H, so the west pins keep to M4
+set pin_layers_hor {M4}
 set pin_layers_ver {M5 M7}
 set tap_distance 25
 # ports on the south edge, west to east, and the partition whose stream each group feeds
@@ -79,3 +82,26 @@ set supply_volts 0.7
 set sram_power_mw {fakeram7_2048x39 1.4}
 set partition_power_file [file dirname $::env(BUILD_DIR)]/trk_cam/reports/3_place_power.txt
 set bump_file signoff/seoul_trk_bumps.toml
+
+# clock tree
+# Clock wires are estimated on M5 (19 ohm per mm), not at the platform's 51 ohm per mm blend.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+# at SS, so that the clock pins stay under 60 ps at typical
+set clock_max_slew 75
+set clock_cluster_size 24
+set sram_clock_pin clk
+# the trunk along H to the partitions' core_clk pins
+set trunk_clock core_clk
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_pad_buffer BUFx4_ASAP7_75t_L
+set trunk_pad_limit 16
+set trunk_repeater_distance 100
+set setup_margin 10
+set hold_margin 15
+
+# routing
+# seconds after which a detailed route that has not closed is stopped
+set route_time_limit 2400

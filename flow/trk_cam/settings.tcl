@@ -48,3 +48,21 @@ set ir_scale 1.25
 set ir_limit_pct 0.5
 set supply_volts 0.7
 set sram_power_mw {fakeram_256x128 2.0}
+
+# clock tree
+# Clock wires are estimated on M5 (19 ohm per mm), not at the platform's 51 ohm per mm blend.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+# at SS, so that the clock pins stay under 60 ps at typical
+set clock_max_slew 75
+set clock_cluster_size 24
+set sram_clock_pin clk
+set setup_margin 10
+# hold margin at FF for the routed wires and for flat timing, which read hold inside a partition a few ps worse
+set hold_margin 15
+
+# routing
+# seconds after which a detailed route that has not closed is stopped
+set route_time_limit 2400
