@@ -54,12 +54,6 @@ modes = ["func"]
 reason = "asynchronous pins, each synchronized by two flip-flops in its own domain"
 
 [[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "asynchronous pins; in shift the synchronizer flip-flops are chain links and take their scan input"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.run", "u_registers.bist_request"]
 reason = "run and BIST request levels into the core through the two-flop synchronizer u_config.u_sync"
