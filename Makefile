@@ -104,7 +104,7 @@ ci:
 ci-function:
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only $(CI_CHECKS) --out build/signoff/$(level).ci &&) true
 
-ci-early: $(CI_PLACED).def build/seoul_trk/synth/netlist.v
+ci-early: $(CI_PLACED).def build/seoul_trk/synth/netlist.v views
 	signoff run signoff/trk_cam.toml --early $(CI_PLACED).def
 	signoff run signoff/seoul_trk.toml --early build/seoul_trk/synth/netlist.v
 
