@@ -1,10 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow or the testbench that decided something.
-Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 28 ps of uncertainty,
-with ideal clocks before the clock tree. Hold, DRC and the routed figures
-come with the first routed run. Cell counts are standard cells, without the
+Each row is one run of the flow or the sign-off command that decided
+something. Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 28 ps of
+uncertainty, with ideal clocks before the clock tree and extracted
+parasitics in the sign-off runs, and hold at FF. Cell counts are standard cells, without the
 SRAMs and, for the top, without the partitions.
 
 .. list-table::
@@ -87,6 +87,28 @@ SRAMs and, for the top, without the partitions.
      - not run
      - 45,612
      - 509.8 x 382.3
+   * - ``trk_cam.record``
+     - ``96f8d43``
+     - ``trk_cam``
+     - sign-off, SIGNOFF PASS
+     - +41.6
+     - 0
+     - +6.8 ps at FF
+     - 0
+     - 0
+     - 42,319
+     - 178.4 x 182.5
+   * - ``seoul_trk.a4-full``
+     - flow of ``96f8d43``
+     - ``seoul_trk``
+     - sign-off, FAIL (IR, slew, mutants)
+     - +21.0
+     - 0
+     - +8.6 ps at FF
+     - 0
+     - 0
+     - 40,556
+     - 509.8 x 382.3
 
 Records
 -------
@@ -96,6 +118,8 @@ Records
 - ``placement_trial.rst``: the first placements of both levels and what
   closed them.
 - ``workload_iteration.rst``: the iteration interval of the workload run.
+- ``signoff_trk_cam.rst``: the partition's sign-off, which passes.
+- ``signoff_seoul_trk.rst``: the top's first sign-off and its misses.
 
 Pictures
 --------

@@ -1,0 +1,56 @@
+First full sign-off of seoul_trk
+================================
+
+``seoul_trk`` was taken through its clock trunk and trees, routing, fill and
+the GDS merge with the four partitions' GDS, and judged by the whole
+sign-off command (run ``seoul_trk.a4-full``, on the flow that became commit
+``96f8d43``, with the partition's views from its routed database). The run
+took about 90 minutes on eight cores, the DRC deck most of it.
+
+It failed on five checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause, as read
+   * - ``ir``
+     - VDD 3.108% (21.8 mV at ``u_cam0``), VSS 2.534% (17.7 mV at
+       ``u_cam1``), limit 1.9%
+     - the partitions draw about 64 mW each through their M6 pins, and the
+       top's M7 straps and the via stacks onto those pins are too sparse
+       over the partitions; the worst instance sits inside ``u_cam0``
+   * - ``electrical``
+     - 113 pins over the 320 ps slew limit at SS, worst 363 ps
+     - long repair buffer chains (``rebuffer*``) in the channels
+   * - ``mutants``
+     - 23 of 30 caught, against 26
+     - survivors that the model's cases cannot show at the ports
+       (``signoff/pending``)
+   * - ``crossings``
+     - a shift-mode reset entry matched no crossing
+     - removed from the configuration; ``--only crossings`` then passed
+       (``seoul_trk.lead-crossings``)
+   * - ``levels``, ``record``
+     - the partition's run was then FAIL for want of its record row; the
+       top has no record row
+     - the partition's recorded run now says PASS
+
+Passed, with their figures: setup +21.0 ps at SS (a multiply-accumulate
+unit's product), hold +8.6 ps at FF, DRC with no marker beyond a stock
+block's, LVS, routing with no violation, bench, coverage (99.2% lines,
+98.2% branches), gatesim, equivalence with the synthesized netlist and the
+RTL, crossings of the synchronizers and qualified buses, clocks, and the
+constraints' own checks. Power on the workload's window is 270 mW at TT.
+
+Lines from the report::
+
+   ir fail           drop/VDD: 3.108 % (at most 1.9), 21.8 mV at u_cam0 (89.208, 96.604)
+   electrical fail   slew/func/SS: 113 pins over; worst rebuffer1019/A 0.3627 ns (at most 0.32)
+   mutants fail      all: 76.667 % (at least 85), 23 of 30 caught
+   slack pass        setup/func/SS: 0.020987 ns, u_arith.u_units.g_unit[3].u_mac.held_a[1] to product[34]
+   drc pass, lvs pass, routing pass (0 violations)
+
+The IR and power figures rest on the SRAMs' stated power and typical-only
+views and are estimates.
