@@ -26,25 +26,32 @@ set routed "global route: usage $usage, overflow $overflow; [timing_figures]"
 puts $routed
 
 # repair on the global routes, then route again from scratch, which takes seconds here
-repair_electrical
-set slvt_share [repair_setup $setup_margin]
-repair_timing -hold -hold_margin $hold_margin
-global_connect
-detailed_placement
-check_placement -verbose
-tee -variable route_log [list global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose]
-lassign [route_figures $route_log] usage overflow
-if {$overflow > 0} {
-  error "global route: overflow $overflow after the repairs, see $reports/5_1_congestion.rpt"
+# The new routes can undo some of the repair, so a second round follows where they did.
+foreach round {1 2} {
+  repair_electrical
+  set slvt_share [repair_setup $setup_margin]
+  repair_timing -hold -hold_margin $hold_margin
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  tee -variable route_log [list global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose]
+  lassign [route_figures $route_log] usage overflow
+  if {$overflow > 0} {
+    error "global route: overflow $overflow after the repairs, see $reports/5_1_congestion.rpt"
+  }
+  estimate_parasitics -global_routing
+  puts "repair round $round: [timing_figures]"
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+    break
+  }
 }
 
 # the kit's technology LEF has no antenna rules and no diode cell, so this only confirms that none applies
 set antennas [check_antennas -report_file $reports/5_1_antennas.txt]
 
-estimate_parasitics -global_routing
 set summary [open $reports/5_1_summary.txt w]
 puts $summary $routed
-puts $summary "repaired: usage $usage, overflow $overflow, antenna violations $antennas; [timing_figures]"
+puts $summary "repaired in $round rounds: usage $usage, overflow $overflow, antenna violations $antennas; [timing_figures]"
 puts $summary $slvt_share
 close $summary
 puts [exec cat $reports/5_1_summary.txt]

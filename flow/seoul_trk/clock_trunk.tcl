@@ -1,6 +1,6 @@
 # core_clk trunk from the pin at the mouth of H along H, with a tap where it crosses C1 and C2
 # The top's registers hang on the tree that the tree builder made from the same pin. Each tap is delayed
-# below until the partition's own tree brings its registers to the mean arrival of the top's registers.
+# below so that the partition's own tree brings its registers near the mean arrival of the top's registers.
 set partitions [partitions_by_camera $partition_master]
 set boxes [dict map {camera inst} $partitions { $inst getBBox }]
 set h_middle [expr {([[dict get $boxes 0] yMax] + [[dict get $boxes 1] yMin]) / 2}]
@@ -55,8 +55,7 @@ foreach pin $trunk_pins {
     $nearest [um [expr {abs($y - $h_middle)}]]]
 }
 
-# balance: each partition pin is delayed until the partition's own insertion delay, which its slow view
-# gives, brings its registers to the mean arrival at the top's registers
+# insertion delay of the partition's own tree, as its timing view gives it
 proc view_insertion {lib pin} {
   set text [read [open $lib]]
   set start [string first "pin(\"$pin\")" $text]
@@ -81,16 +80,25 @@ proc tap_arrival {pins corner} {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set insertion [view_insertion [lindex [dict get $block_libs SS] 0] $trunk_clock]
-set target [expr {[mean_clock_arrival $trunk_clock SS] - $insertion}]
+
+# The partition's tree is slower at FF against the top's than at SS, so one count of stages can't balance both
+# corners: stages are added while they bring the larger of the two misses down.
+set targets {}
+foreach corner {SS FF} {
+  set insertion [view_insertion [lindex [dict get $block_libs $corner] 0] $trunk_clock]
+  dict set targets $corner [expr {[mean_clock_arrival $trunk_clock $corner] - $insertion}]
+}
+proc tap_miss {pins} {
+  global targets
+  tcl::mathfunc::max {*}[lmap corner {SS FF} { expr {abs([tap_arrival $pins $corner] - [dict get $targets $corner])} }]
+}
 set pad_master [[ord::get_db] findMaster $trunk_pad_buffer]
 dict for {tap pins} $tap_pins {
   set tap_inst [$block findInst clock_trunk_$tap]
   lassign [$tap_inst getLocation] x y
   set stages 0
-  set arrival [tap_arrival $pins SS]
-  set gain 0.0
-  while {$target - $arrival > $gain / 2 && $stages < $trunk_pad_limit} {
+  set miss [tap_miss $pins]
+  while {$stages < $trunk_pad_limit} {
     set input [[$tap_inst findITerm A] getNet]
     set pad [odb::dbInst_create $block $pad_master clock_trunk_${tap}_pad$stages]
     $pad setLocation $x $y
@@ -101,14 +109,21 @@ dict for {tap pins} $tap_pins {
     [$pad findITerm A] connect $input
     [$pad findITerm Y] connect $padded
     [$tap_inst findITerm A] connect $padded
-    incr stages
     estimate_parasitics -placement
-    set previous $arrival
-    set arrival [tap_arrival $pins SS]
-    set gain [expr {$arrival - $previous}]
+    set padded_miss [tap_miss $pins]
+    if {$padded_miss >= $miss} {
+      [$tap_inst findITerm A] disconnect
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $padded
+      [$tap_inst findITerm A] connect $input
+      estimate_parasitics -placement
+      break
+    }
+    set miss $padded_miss
+    incr stages
   }
-  puts $report [format "tap %s: %d delay stages, pin arrival %.1f ps against %.1f ps at SS (top mean less the partition's %.1f ps), %.1f ps at FF" \
-    $tap $stages $arrival $target $insertion [tap_arrival $pins FF]]
+  puts $report [format "tap %s: %d delay stages, pin arrival %.1f ps at SS and %.1f ps at FF, against %.1f and %.1f (top mean less the partition's own tree)" \
+    $tap $stages [tap_arrival $pins SS] [tap_arrival $pins FF] [dict get $targets SS] [dict get $targets FF]]
 }
 puts $report [format "top registers: mean arrival %.1f ps at SS, %.1f ps at FF" [mean_clock_arrival $trunk_clock SS] \
   [mean_clock_arrival $trunk_clock FF]]

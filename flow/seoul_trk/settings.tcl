@@ -51,12 +51,15 @@ set m6_width 0.288
 set m6_pitch 5.4
 set m6_offset 1.0
 set m7_width 0.544
-set m7_pitch 10.8
+set m7_pitch 2.7
 set m7_offset 1.5
-set m8_width 1.6
+# M7 straps every 2.7 um rather than 10.8, and M8 and M9 at 2 um, the widest that the technology LEF allows,
+# because the partitions draw nearly all of the die's current through their M6 pins, where the first sign-off
+# run of the top read 3.1% of drop against 1.9%.
+set m8_width 2.0
 set m8_pitch 10.0
 set m8_offset 2.0
-set m9_width 1.6
+set m9_width 2.0
 set m9_pitch 10.0
 set m9_offset 2.0
 # via cut pitches that keep V6 and V8 arrays within the rule deck's spacing
