@@ -54,3 +54,12 @@ Lines from the report::
 
 The IR and power figures rest on the SRAMs' stated power and typical-only
 views and are estimates.
+
+Next run
+--------
+
+Commit ``c42ff08`` densifies the top's upper grid (M7 straps
+every 2.7 um instead of 10.8, M8 and M9 2 um wide), pads each partition's
+trunk tap against both corners, and repairs twice on the global routes
+against the slew misses. The partition's sign-off passes again on that flow
+(second ``trk_cam.a4-full``). The top has not been judged on it yet.
