@@ -62,4 +62,10 @@ Commit ``c42ff08`` densifies the top's upper grid (M7 straps
 every 2.7 um instead of 10.8, M8 and M9 2 um wide), pads each partition's
 trunk tap against both corners, and repairs twice on the global routes
 against the slew misses. The partition's sign-off passes again on that flow
-(second ``trk_cam.a4-full``). The top has not been judged on it yet.
+(second ``trk_cam.a4-full``). The top's second whole run on it
+(``seoul_trk.a4-full``, 79 minutes, 21 GB) passes every layout, timing and
+deck check: setup +48.5 ps at SS, hold +11.6 ps at FF, static IR drop 1.75%
+(limit 1.9%), no slew miss (the repair now frees ``scan_en``'s net, which its
+case analysis had hidden), port skew 8.7 ps, top clock latency about 590 ps.
+It stays open on mutants (23 of 30) and on the record row, which needs a
+passing run.
