@@ -4,8 +4,8 @@ set block_libs {SS {} FF {} TT {}}
 
 # floorplan
 set utilization 0.53
-# {width height} of the die in um once the outline is frozen; empty derives it from the netlist
-set frozen_die {}
+# {width height} of the die in um, frozen with the RTL; empty derives it from the netlist
+set frozen_die {178.416 182.52}
 set die_margin 1.08
 set sram_master fakeram_256x128
 set sram_halo 2.0
