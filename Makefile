@@ -62,14 +62,19 @@ sim:
 # layout, by the rules of flow/flow.mk
 flow: gds views
 
-# sign-off of every level, the partition first
-signoff: $(addprefix signoff-,$(LEVELS))
+# sign-off of every level, the partition first, and the project's own checks of the routed design
+# RECORD=1 writes each level's figures to runs/signoff.csv.
+SIGNOFF_CORES = 8
+ROUTED_RESULTS = $(foreach level,$(LEVELS),build/$(level)/synth/netlist.v build/$(level)/6_final.def build/$(level)/6_final.gds)
+
+signoff: $(ROUTED_RESULTS) views
+	SIGNOFF_CORES=$(SIGNOFF_CORES) RECORD=$(RECORD) scripts/signoff_steps
 
 signoff-trk_cam: build/trk_cam/synth/netlist.v build/trk_cam/6_final.def build/trk_cam/6_final.gds
-	signoff run signoff/trk_cam.toml
+	signoff run signoff/trk_cam.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record)
 
-signoff-seoul_trk: signoff-trk_cam build/seoul_trk/synth/netlist.v build/seoul_trk/6_final.def build/seoul_trk/6_final.gds
-	signoff run signoff/seoul_trk.toml
+signoff-seoul_trk: signoff-trk_cam $(ROUTED_RESULTS) views
+	signoff run signoff/seoul_trk.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record)
 
 # targets of the specification that sign-off does not measure: cell counts and the SLVT share
 TARGET_STAGE ?= 3_place
@@ -94,7 +99,7 @@ units:
 # continuous integration
 # The partition is laid out through global placement, its constraints are checked there and the
 # top's on its netlist, and the placed netlist is proved equal to the RTL.
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,coverage,mutants
 CI_PLACED = build/trk_cam/3_place_gp
 
 # each step runs even after a failure, and the last line counts both

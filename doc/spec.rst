@@ -628,12 +628,45 @@ Die size
 The record SRAMs (20.33 x 166.6 um each) stand side by side in the column's
 north half.
 
-The trial netlists are larger than these estimates (``runs/first_synthesis.rst``):
-38,900 cells in ``trk_cam`` and 39,500 of the top's own. With the same 53%
-starting utilization and the SRAM row setting the partition's width, the
-partition is 178.4 x 182.5 um and the die 509.8 x 382.3 um, still 4:3 with
-12 um channels. The outlines are fixed at RTL freeze from the synthesized
-areas of that netlist.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``e534961``. Its netlists are larger than the
+estimates above (``runs/first_synthesis.rst``), and the frozen outlines are
+derived from them with the same 53% starting utilization, the SRAM row setting
+the partition's width and the 4:3 aspect setting the die's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``trk_cam``
+     - ``seoul_trk``
+   * - cells synthesized
+     - 38,911
+     - 40,566 of its own
+   * - standard-cell area after scan swap
+     - 5,611.5 um2
+     -
+   * - SRAMs
+     - 8 x 16.72 x 84.0 um = 11,235.8 um2
+     - 2 x 20.33 x 166.6 um
+   * - core
+     - 176.256 um (SRAM row) x 180.36 um (31,790 um2 / 0.53 utilization,
+       rounded up to a row)
+     -
+   * - die
+     - 178.416 x 182.52 um (1.08 um margin)
+     - 509.76 x 382.32 um
+   * - derivation of the die
+     -
+     - height 5.4 (south pin strip) + 2 x 182.52 + 11.88 (H) = 382.32 um,
+       width 4/3 x 382.32 = 509.76 um, of which the partitions and C1 and C2
+       (11.988 um each) take 380.81 um and the column 128.95 um
+
+The partition's outline stands in the flow's settings (``frozen_die``), so
+that a later netlist cannot move it. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
 
 Port budgets
 ~~~~~~~~~~~~
