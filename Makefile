@@ -2,6 +2,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include model/Makefile.inc
 include scripts/checks.mk
+include scripts/ir_maps.mk
 
 LEVELS = trk_cam seoul_trk
 PERIOD_NS = 0.94

@@ -24,7 +24,7 @@ endef
 
 stamp = @scripts/stamp $@ $(filter-out FORCE,$^)
 
-.PHONY: floorplan place views route final gds ir bumps pictures check-floorplan check-floorplan-bad check-gates check-gates-bad FORCE
+.PHONY: floorplan place views route final gds ir bumps pictures pictures-routed check-floorplan check-floorplan-bad check-gates check-gates-bad FORCE
 floorplan: $(FLOW_BUILD)/trk_cam/2_floorplan.odb $(FLOW_BUILD)/seoul_trk/2_floorplan.odb
 place: $(FLOW_BUILD)/trk_cam/3_place.odb $(FLOW_BUILD)/seoul_trk/3_place.odb
 views: $(PARTITION_VIEWS)
@@ -167,13 +167,22 @@ ir: $(FLOW_BUILD)/trk_cam/reports/3_place_ir.txt $(FLOW_BUILD)/seoul_trk/reports
 bumps: $(FLOW_BUILD)/seoul_trk/3_pdn.odb
 	cp $(FLOW_BUILD)/seoul_trk/bumps.toml signoff/seoul_trk_bumps.toml
 
-# pictures of the placed levels, 600 pixels across
+# pictures of the placed levels with their cell density, and of the routed ones with their signal wires
+# $(call picture,LEVEL,STAGE,WIRES)
+define picture
+	@mkdir -p $(FLOW_BUILD)/$(1)/pictures
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) DEF=$(FLOW_BUILD)/$(1)/$(2).def \
+	  IMAGE=$(FLOW_BUILD)/$(1)/pictures/$(1)_$(2).png WIDTH=$(if $(3),800,600) WIRES=$(3) \
+	  openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/$(1)/logs/picture_$(2).log 2>&1
+	@ls -l $(FLOW_BUILD)/$(1)/pictures/$(1)_$(2).png
+
+endef
+
 pictures: $(FLOW_BUILD)/trk_cam/3_place.def $(FLOW_BUILD)/seoul_trk/3_place.def
-	$(foreach level,trk_cam seoul_trk,mkdir -p $(FLOW_BUILD)/$(level)/pictures && \
-	  QT_QPA_PLATFORM=offscreen LEVEL=$(level) BUILD_DIR=$(FLOW_BUILD)/$(level) DEF=$(FLOW_BUILD)/$(level)/3_place.def \
-	  IMAGE=$(FLOW_BUILD)/$(level)/pictures/$(level)_3_place.png WIDTH=600 \
-	  openroad -exit -no_splash flow/picture.tcl > $(FLOW_BUILD)/$(level)/logs/picture.log 2>&1 &&) true
-	@ls -l $(foreach level,trk_cam seoul_trk,$(FLOW_BUILD)/$(level)/pictures/$(level)_3_place.png)
+	$(foreach level,trk_cam seoul_trk,$(call picture,$(level),3_place,))
+
+pictures-routed: $(FLOW_BUILD)/trk_cam/6_final.def $(FLOW_BUILD)/seoul_trk/6_final.def
+	$(foreach level,trk_cam seoul_trk,$(call picture,$(level),6_final,1))
 
 # floorplan and scan targets of the placed design; CHECK_STAGE=3_place_gp checks the first placement
 CHECK_STAGE ?= 3_place

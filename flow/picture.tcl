@@ -11,11 +11,14 @@ foreach lef [concat $cell_lefs [list $slvt_lef] $sram_lefs $block_lefs] {
 }
 read_def $::env(DEF)
 
-# macros, blockages and the density of placed cells, without the grid and the wires, WIDTH pixels across
+# macros, blockages and either the density of placed cells or the signal wires, WIDTH pixels across
+set wires [expr {[info exists ::env(WIRES)] && $::env(WIRES)}]
 set options {}
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] ni {ROUTING CUT}} continue
-  lappend options [list "Layers/[$layer getName]" false]
+if {!$wires} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ni {ROUTING CUT}} continue
+    lappend options [list "Layers/[$layer getName]" false]
+  }
 }
-lappend options {Nets/Power false} {Nets/Ground false} [list "Heat Maps/Placement Density" true]
+lappend options {Nets/Power false} {Nets/Ground false} [list "Heat Maps/Placement Density" [expr {!$wires}]]
 save_image -width $::env(WIDTH) {*}[concat {*}[lmap option $options { list -display_option $option }]] $::env(IMAGE)
