@@ -3,6 +3,7 @@ include tools/tools.mk
 -include model/Makefile.inc
 include scripts/checks.mk
 include scripts/ir_maps.mk
+include scripts/timing.mk
 
 LEVELS = trk_cam seoul_trk
 PERIOD_NS = 0.94
