@@ -123,6 +123,11 @@ def strongest(camera, count, seed, score):
     return [record for _, _, record in rows[:count]]
 
 
+def steep(record, gx, gy, rho):
+    """A record with the gradients and inverse depth replaced, so that its row reaches the clamp."""
+    return tm.Record(level=record.level, x=record.x, y=record.y, rho=rho, ref=record.ref, gx=gx, gy=gy)
+
+
 def second_pivot(camera, record):
     """Second pivot of the undamped rank-one Hessian of one record."""
     calibration = scene.camera(camera)
@@ -394,8 +399,12 @@ def run_keyframes(pool):
     parts = [malformed(kind, source) for kind in kinds]
     rejects = driver.add_keyframe([beat for part in parts for beat in part])
     header = scene.compose_poses(HEADER_ERROR, scene.relative_pose(POOL[2], SECOND_VIEW))
-    second = driver.add_keyframe(Keyframe(SECOND_VIEW, header, 0x31, [64] * 4, 400,
-                                          order=(3, 2, 1, 0)))
+    second = Keyframe(SECOND_VIEW, header, 0x31, [64, 320, 64, 64], 400, order=(3, 2, 1, 0))
+    gradients = [(200000, 120000), (200000, -120000), (-200000, 120000), (-200000, -120000)]
+    records = [list(camera_records) for camera_records in second.records]
+    records[1][:4] = [steep(record, gx, gy, 16384) for record, (gx, gy) in zip(records[1], gradients)]
+    second = driver.add_keyframe(Keyframe(SECOND_VIEW, header, 0x31, None, 0, order=(3, 2, 1, 0),
+                                          records=records))
 
     driver.control(1)
     driver.send_keyframe(first)
@@ -408,6 +417,12 @@ def run_keyframes(pool):
     driver.frames(driver.good(2, 2))
     driver.frames(driver.good(3, 3))
     driver.final_status()
+    if not 256 <= driver.tracker.partition_counts[1] < 512:
+        raise AssertionError("keyframes: camera 1 count outside 256 to 511")
+    calibration = scene.camera(1)
+    big_p, _ = tm.config_precompute(calibration)
+    if max(max(tm.jacobian_row(record, calibration, big_p, 0)["jr"]) for record in records[1][:4]) <= 8191:
+        raise AssertionError("keyframes: no row reaches the positive clamp")
     lengths = ", ".join(f"{kind} ({len(part)} beats)" for kind, part in zip(kinds, parts))
     readme = f"""
 The keyframes run checks that a keyframe re-bases the rig pose and that
@@ -422,7 +437,12 @@ frame 1 with number 1 is still tracked against tag 0x30. The bench then sends
 kf2.hex (tag 0x31, built from a view turned 3 degrees away, header pose near
 pool frame 2, cameras in the order 3, 2, 1, 0), waits for the switch and
 streams pool frames 2 and 3 with numbers 2 and 3, which are tracked from the
-new header pose. {ending(driver)}
+new header pose. kf2.hex holds 320 records of camera 1 and 64 of each other
+camera, so that camera 1 counts {driver.tracker.partition_counts[1]} valid
+pixels in the last iteration, between 256 and 511. The first four records of
+camera 1 carry gradients of plus or minus 200,000 and 120,000 and an inverse
+depth of 16,384, so that their Jr elements exceed +8191 and -8192 and Jq is
+clamped at both ends. {ending(driver)}
 """
     return driver, readme
 
@@ -510,8 +530,13 @@ def run_frames(pool):
             schedule[camera].append(pool.frame(index, camera, number))
     schedule[1] = [pool.short(0, 1, 250, 1500), pool.long(1, 1, 251, 3100)] + schedule[1]
     driver.frames(schedule)
+
+    # numbers 128 apart release all four, and camera 2's next frame is sent last
+    driver.numbers[1] = 6
+    driver.frames({camera: [pool.frame(5, camera, 1 if camera == 2 else 129), pool.frame(6, camera, 1)]
+                   for camera in range(4)})
     driver.final_status()
-    if [frame for _, _, frame in driver.tracker.poses] != [252, 253, 255, 0]:
+    if [frame for _, _, frame in driver.tracker.poses] != [252, 253, 255, 0, 1]:
         raise AssertionError("frames: unexpected frames tracked")
     if not driver.tracker.partitions[1].dropped or any(
             driver.tracker.partitions[camera].dropped for camera in (0, 2, 3)):
@@ -530,7 +555,12 @@ the last of these 3,101 beats, number 251), then pool frames 2, 3, 5 and 6
 with numbers 252, 253, 255 and 0. Both bad frames are dropped, so cameras 0, 2
 and 3 are released from 250 and from 251 until all four hold 252. Camera 3 is
 released from 254 while the others hold 255, and the numbers wrap from 255 to
-0. {ending(driver)} frame_realigned is set. STATUS of u_cam1 (hop 3) has
+0. After the pose of frame 0, camera 2 sends pool frame 5 with number 1 and
+the other cameras pool frame 5 with number 129. The numbers are 128 apart, so
+all four partitions are released. Cameras 0, 1 and 3 then send pool frame 6
+with number 1, and only once every one of them holds it does camera 2 send
+pool frame 6 with number 1. No frame is tracked until camera 2 holds its new
+frame. {ending(driver)} frame_realigned is set. STATUS of u_cam1 (hop 3) has
 frame_dropped set, and the other partitions have it clear.
 """
     return driver, readme
@@ -573,6 +603,7 @@ def run_conflicts(pool):
     keyframe = driver.add_keyframe(Keyframe(BASE, BASE, 0x60, None, 0, records=records))
     driver.control(1)
     driver.send_keyframe(keyframe)
+    driver.send_keyframe(keyframe)
     driver.frames(driver.good(0, 0))
     driver.final_status()
     readme = f"""
@@ -580,9 +611,12 @@ The conflicts run checks results under heavy bank conflicts between two lanes.
 Each camera has 128 records. The even rows (lane 0 with two lanes) are
 neighbouring pixels of one map row, and each odd row (lane 1) is a pixel 48
 columns right and 12 rows down on level 0 (24 columns and 12 rows on level 1),
-whose tiles lie in the same four banks at other addresses. The bench sets run,
-sends kf0.hex (tag 0x60, cameras interleaved), waits for the switch and
-streams pool frame 0 with frame number 0. The pose does not depend on the
+whose tiles lie in the same four banks at other addresses. The bench sets run
+and sends kf0.hex (tag 0x60, cameras interleaved) twice in a row, so that the
+second copy waits at the record port while the store holds the first one. It
+waits for both switches and streams pool frame 0 with frame number 0, which is
+tracked against the second copy. Both copies carry the same header pose, so
+the pose is the one that a single copy gives. The pose does not depend on the
 order in which samples complete. {ending(driver)}
 """
     return driver, readme
@@ -751,10 +785,14 @@ It sends half of kf0.hex under tag 0xE5 and writes CONTROL = 2. BIST holds
 every ready low, and the bench offers the rest of the tag 0xE5 records and
 pool frame 0 with number 0. After bist_done STATUS reads 0x11 (stopped and
 bist_done, keyframe_active clear), BIST_FAIL of the top and of every partition
-reads 0, and every partition has bist_done set. BIST cleared the keyframe, so
+reads 0, and every partition has bist_done set. These are the results with
+fault-free SRAMs. Where the bench makes an SRAM fail, its bit is set in
+BIST_FAIL and bist_fail is set in STATUS, here and at the end. BIST cleared the keyframe, so
 the store drops the rest of the cut keyframe without a reject, and the
-partitions discard pool frame 0 through its camN_last. The bench then sets
-run, sends kf0.hex again, waits for the switch and streams pool frame 1 with
+partitions discard pool frame 0 through its camN_last. The bench then runs
+BIST a second time with the same SRAMs and reads BIST_FAIL while it runs,
+which must keep the first result until bist_done is set again, and sends one
+beat with camN_last on every camera. It then sets run, sends kf0.hex again, waits for the switch and streams pool frame 1 with
 number 1, tracked from the header pose. {ending(driver)} bist_done is still
 set at the end.
 """

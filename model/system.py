@@ -351,7 +351,7 @@ class Tracker:
         frame = self.partitions[0].frame
         counts = self.keyframe["counts"]
         for iteration in range(self.iterations):
-            gradients, cost, count = [], 0, 0
+            gradients, cost, count, valid = [], 0, 0, []
             for index, partition in enumerate(self.partitions):
                 camera = self.cameras[index]
                 warp = tm.camera_warp(self.rotation, self.translation, camera,
@@ -361,14 +361,16 @@ class Tracker:
                 gradients.append(gradient)
                 cost += partial_cost
                 count += partial_count
+                valid.append(partial_count)
             step = tm.update(gradients, self.keyframe["mantissas"], self.keyframe["exponents"],
                              self.jac_shift)
             self.rotation, self.translation = tm.compose(self.rotation, self.translation,
                                                          step["delta"])
             self.cost = min(cost, COST_LIMIT)
             self.count = count
+            self.partition_counts = valid
             self.trace.append(f"frame {frame} iteration {iteration} cost {cost} count {count} "
-                              f"delta {step['delta']}")
+                              f"{valid} delta {step['delta']}")
         self.in_flight = (self.keyframe["tag"], tm.pose_pack(self.rotation, self.translation), frame)
 
     def finish(self):

@@ -729,6 +729,57 @@ module tb_seoul_trk;
     data = {packet_out[slot][5], packet_out[slot][4], packet_out[slot][3], packet_out[slot][2]};
   endtask
 
+  // SRAM faults that the models take from the plusargs, and the BIST results they give
+  logic [1:0] record_fail_expected;
+  logic [7:0] bank_fail_expected [4];
+  bit bist_failed;
+
+  function automatic bit text_contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // the models compare instance paths in letters, digits and underscores only
+  function automatic string letters(string text);
+    string kept;
+    kept = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if ((text[i] >= "a" && text[i] <= "z") || (text[i] >= "A" && text[i] <= "Z") || (text[i] >= "0" && text[i] <= "9") || text[i] == "_") begin
+        kept = {kept, text.substr(i, i)};
+      end
+    end
+    return kept;
+  endfunction
+
+  function automatic void expect_faults();
+    string text;
+    record_fail_expected = 2'b00;
+    for (int c = 0; c < 4; c++) begin
+      bank_fail_expected[c] = 8'h00;
+    end
+    if ($value$plusargs("record_sram_fault=%s", text)) begin
+      text = letters(text);
+      for (int s = 0; s < 2; s++) begin
+        record_fail_expected[s] = text_contains(text, $sformatf("store%0d", s));
+      end
+    end
+    if ($value$plusargs("bank_sram_fault=%s", text)) begin
+      text = letters(text);
+      for (int c = 0; c < 4; c++) begin
+        for (int b = 0; b < 6; b++) begin
+          bank_fail_expected[c][b] = text_contains(text, $sformatf("cam%0du_feature_bank%0d", c, b));
+        end
+        for (int b = 0; b < 2; b++) begin
+          bank_fail_expected[c][6 + b] = text_contains(text, $sformatf("cam%0du_row_bank%0d", c, b));
+        end
+      end
+    end
+  endfunction
+
   // register shadow
   logic [31:0] top_value [256];
   logic [31:0] top_known [256];
@@ -784,6 +835,7 @@ module tb_seoul_trk;
     samples_known = 1'b1;
     core_quiet = 1'b0;
     poses_since_reset = 0;
+    bist_failed = 1'b0;
   endfunction
 
   function automatic void shadow_init();
@@ -908,6 +960,7 @@ module tb_seoul_trk;
   localparam int OP_WRITE_MANY = 7;
   localparam int OP_CHECK_MANY = 8;
   localparam int OP_CONFIGURE = 9;
+  localparam int OP_WATCH_BIST = 10;
 
   bit agent_busy = 1'b0;
   int agent_operation;
@@ -1020,6 +1073,69 @@ module tb_seoul_trk;
     end
   endtask
 
+  // BIST_FAIL read back to back from the write that starts a BIST until bist_done reads 1 again
+  localparam int WATCH_WINDOW = 4;
+  localparam int WATCH_STATUS_EVERY = 8;
+
+  task automatic do_watch_bist(input logic [31:0] want, input int ring_cycles);
+    int ids [$];
+    logic [7:0] addresses [$];
+    int outcome;
+    int write_id;
+    int result;
+    int start;
+    int sent;
+    int id;
+    logic [7:0] address;
+    logic [31:0] value;
+    bit done_cleared;
+    bit done_again;
+    outcome = write_outcome(NODE_TOP, REG_CONTROL, 32'h2);
+    if (outcome != WRITE_ACCEPTED) begin
+      fail("the BIST request under watch would not be accepted in the state the bench knows");
+    end
+    write_id = ring_push({4'h2, 4'(NODE_TOP)}, REG_CONTROL, 32'h2);
+    start = ring_cycle;
+    sent = 0;
+    done_cleared = 1'b0;
+    done_again = 1'b0;
+    forever begin
+      // every eighth read is STATUS, for bist_done
+      while (!done_again && ids.size() < WATCH_WINDOW) begin
+        address = (sent % WATCH_STATUS_EVERY == WATCH_STATUS_EVERY - 1) ? REG_STATUS : REG_BIST_FAIL;
+        ids.push_back(ring_push({4'h1, 4'(NODE_TOP)}, address, random_word()));
+        addresses.push_back(address);
+        sent++;
+      end
+
+      if (write_id >= 0) begin
+        ring_wait(write_id, result, value);
+        shadow_write(NODE_TOP, REG_CONTROL, 32'h2, (result == PACKET_CLEAN) ? outcome : WRITE_UNKNOWN);
+        hold_ready_from = core_cycle + 10;
+        hold_ready_to = core_cycle + 2000;
+        write_id = -1;
+      end
+
+      if (ids.size() == 0) begin
+        break;
+      end
+      id = ids.pop_front();
+      address = addresses.pop_front();
+      ring_wait(id, result, value);
+      if (address == REG_BIST_FAIL) begin
+        judge_read(NODE_TOP, REG_BIST_FAIL, value, result == PACKET_CLEAN, want, 32'h3, "BIST_FAIL while the next BIST runs");
+      end
+      else if (result == PACKET_CLEAN) begin
+        done_cleared |= (value[BIST_DONE] === 1'b0);
+        done_again |= (done_cleared && value[BIST_DONE] === 1'b1);
+      end
+      if (!done_again && ring_cycle - start > ring_cycles) begin
+        fail($sformatf("bist_done did not clear and read 1 again within %0d ring cycles of the BIST request: %s", ring_cycles, port_values()));
+        done_again = 1'b1;
+      end
+    end
+  endtask
+
   task automatic do_check_many(input string what);
     int ids [$];
     int result;
@@ -1086,6 +1202,9 @@ module tb_seoul_trk;
         end
         OP_CHECK_MANY: begin
           do_check_many(agent_what);
+        end
+        OP_WATCH_BIST: begin
+          do_watch_bist(agent_data, agent_mask);
         end
         default: begin
           agent_addresses.delete();
@@ -1167,6 +1286,10 @@ module tb_seoul_trk;
     agent(OP_CHECK_MANY, node, 8'h0, 32'h0, 32'h0, 0, "against the bench's copy");
   endtask
 
+  task automatic watch_bist(input logic [31:0] want, input int ring_cycles);
+    agent(OP_WATCH_BIST, NODE_TOP, REG_BIST_FAIL, want, 32'(ring_cycles), 0, "");
+  endtask
+
   // reads of several nodes in one pipeline, compared with the shadow
   task automatic check_list(input int nodes [$], input logic [7:0] addresses [$], input string what = "against the bench's copy");
     agent_addresses = addresses;
@@ -1205,6 +1328,9 @@ module tb_seoul_trk;
     $readmemh({case_dir, "/status.hex"}, status_lines);
     for (int i = 0; i < STATUS_LINES && !status_lines[i][40]; i++) begin
       top_value[status_lines[i][39:32]] = status_lines[i][31:0];
+      if (status_lines[i][39:32] == REG_STATUS) begin
+        top_value[REG_STATUS][BIST_FAILED] = bist_failed;
+      end
       top_known[status_lines[i][39:32]] = 32'hFFFF_FFFF;
       nodes.push_back(NODE_TOP);
       addresses.push_back(status_lines[i][39:32]);
@@ -1848,7 +1974,23 @@ module tb_seoul_trk;
         end
       end
     end
-    wait_until(UNTIL_POSES, expect_count, 60000);
+    wait_until(UNTIL_POSES, expect_count - 1, 60000);
+    wait_until(UNTIL_STREAMS, 0, 20000);
+
+    // numbers 128 apart release every partition, and camera 2 sends its next frame only once the others hold theirs
+    for (int c = 0; c < 4; c++) begin
+      queue_stream(c, 5, (c == 2) ? 1 : 129, BEATS, BEATS - 1);
+      if (c != 2) begin
+        queue_stream(c, 6, 1, BEATS, BEATS - 1);
+      end
+    end
+    wait_until(UNTIL_STREAMS, 0, 40000);
+    wait_core(200);
+    if (poses_taken != expect_count - 1 || pose_valid === 1'b1 || cam_ready[2] !== 1'b1) begin
+      fail($sformatf("camera 2 was released and has not sent its next frame, so nothing may be tracked: %s", port_values()));
+    end
+    queue_stream(2, 6, 1, BEATS, BEATS - 1);
+    wait_until(UNTIL_POSES, expect_count, 40000);
     wait_until(UNTIL_STREAMS, 0, 20000);
     frame_dropped_expected = 4'b0010;
   endtask
@@ -2191,15 +2333,29 @@ module tb_seoul_trk;
     expect_partition_bist_busy();
     poll_status(BIST_DONE, 1'b1, 4000, "bist_done");
     bist_requested = 1'b0;
-    expect_register(NODE_TOP, REG_STATUS, 32'h11, 32'hFB, "STATUS after BIST");
+    bist_failed = (record_fail_expected != 2'b00);
+    for (int c = 0; c < 4; c++) begin
+      bist_failed |= (bank_fail_expected[c] != 8'h00);
+    end
+    expect_register(NODE_TOP, REG_STATUS, {26'h0, bist_failed, 5'h11}, 32'hFB, "STATUS after BIST");
     expect_register(NODE_TOP, REG_CONTROL, 32'h0, 32'h3, "CONTROL after BIST");
-    expect_register(NODE_TOP, REG_BIST_FAIL, 32'h0, 32'h3, "BIST_FAIL");
+    expect_register(NODE_TOP, REG_BIST_FAIL, {30'h0, record_fail_expected}, 32'h3, "BIST_FAIL, the failing record SRAMs");
     for (int c = 0; c < 4; c++) begin
       expect_register(c + 2, CAM_REG_STATUS, 32'h2, 32'h3, "STATUS after BIST");
-      expect_register(c + 2, CAM_REG_BIST_FAIL, 32'h0, 32'hFF, "BIST_FAIL");
+      expect_register(c + 2, CAM_REG_BIST_FAIL, {24'h0, bank_fail_expected[c]}, 32'hFF, "BIST_FAIL, the failing banks");
     end
     wait_until(UNTIL_STREAMS, 0, 40000);
     wait_until(UNTIL_RECORDS, 0, 20000);
+
+    // a second BIST: BIST_FAIL keeps the first result until the second one is captured
+    poll_stopped();
+    watch_bist({30'h0, record_fail_expected}, 4000);
+    bist_requested = 1'b0;
+    poll_stopped();
+    expect_register(NODE_TOP, REG_STATUS, {26'h0, bist_failed, 5'h11}, 32'hFB, "STATUS after the second BIST");
+    expect_register(NODE_TOP, REG_BIST_FAIL, {30'h0, record_fail_expected}, 32'h3, "BIST_FAIL after the second BIST");
+    flush_streams();
+    wait_until(UNTIL_STREAMS, 0, 1000);
 
     // with run set the rest of the cut keyframe still gives no switch, and the first whole keyframe after BIST is kept
     expect_poses(0, expect_count);
@@ -2402,6 +2558,7 @@ module tb_seoul_trk;
     waiting = 1'b0;
     agent_busy = 1'b0;
     settings(test);
+    expect_faults();
     shadow_init();
     drive_idle();
     load_expect();
