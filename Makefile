@@ -102,6 +102,7 @@ units:
 # The partition is laid out through global placement, its constraints are checked there and the
 # top's on its netlist, and the placed netlist is proved equal to the RTL.
 CI_CHECKS = lock,design,bench,coverage,mutants
+CI_CORES = 6
 CI_PLACED = build/trk_cam/3_place_gp
 
 # each step runs even after a failure, and the last line counts both
@@ -109,7 +110,7 @@ ci:
 	scripts/ci_steps
 
 ci-function:
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only $(CI_CHECKS) --out build/signoff/$(level).ci &&) true
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml -j $(CI_CORES) --only $(CI_CHECKS) --out build/signoff/$(level).ci &&) true
 
 ci-early: $(CI_PLACED).def build/seoul_trk/synth/netlist.v views
 	signoff run signoff/trk_cam.toml --early $(CI_PLACED).def
