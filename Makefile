@@ -13,7 +13,7 @@ design = python3 scripts/design_files.py get designs/$(1).json $(2)
 rtl = $(shell $(call design,$(1),files))
 
 .DELETE_ON_ERROR:
-.PHONY: all designs check-designs synth equivalence sim units check-targets check-targets-bad flow signoff $(addprefix signoff-,$(LEVELS)) \
+.PHONY: all designs check-designs synth equivalence sim units check-targets check-targets-bad flow signoff $(addprefix signoff-,$(LEVELS)) handoff \
 	ci ci-function ci-early ci-equivalence FORCE
 
 all: synth
@@ -77,6 +77,19 @@ signoff-trk_cam: build/trk_cam/synth/netlist.v build/trk_cam/6_final.def build/t
 
 signoff-seoul_trk: signoff-trk_cam $(ROUTED_RESULTS) views
 	signoff run signoff/seoul_trk.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record)
+
+# hand-off views of both levels, from the routed databases and the last sign-off runs' IR results
+HANDOFF = build/handoff
+HANDOFF_VIEWS = $(VIEWS)/trk_cam.lef $(foreach corner,slow typical fast,$(VIEWS)/trk_cam_$(corner).lib)
+
+handoff: $(ROUTED_RESULTS) views ir-maps
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF)/ir_maps
+	$(foreach level,$(LEVELS),cp build/$(level)/6_final.gds $(HANDOFF)/$(level).gds && \
+	  cp build/$(level)/6_final.v $(HANDOFF)/$(level).v && cp build/$(level)/6_final.spef $(HANDOFF)/$(level).spef &&) true
+	cp $(HANDOFF_VIEWS) $(HANDOFF)/
+	cp $(foreach level,$(LEVELS),constraints/$(level)_func.sdc constraints/$(level)_shift.sdc) $(HANDOFF)/constraints/
+	cp $(IR_MAPS_BUILD)/*.png $(HANDOFF)/ir_maps/
+	@cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS && cat SHA256SUMS
 
 # targets of the specification that sign-off does not measure: cell counts and the SLVT share
 TARGET_STAGE ?= 3_place

@@ -8,31 +8,37 @@ function in ``doc/spec.rst``.
 Hand-off
 --------
 
+``make handoff`` collects the views below into ``build/handoff`` with their
+checksums, from the routed databases and the last sign-off run of each
+level. ``make signoff`` builds them after both levels have signed off.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Made by
+     - File in ``build/handoff``
      - Notes
-   * - GDS of ``seoul_trk`` with the four partitions merged
-     - the layout flow's final stage
-     - not built yet
+   * - GDS of ``seoul_trk`` with the four partitions merged, and of
+       ``trk_cam``
+     - ``seoul_trk.gds``, ``trk_cam.gds``
+     - the kit's cells merged in
    * - LEF abstract and Liberty of ``trk_cam`` (slow, typical, fast)
-     - ``make views``
+     - ``trk_cam.lef``, ``trk_cam_slow.lib``, ``trk_cam_typical.lib``,
+       ``trk_cam_fast.lib``
      - each corner written in a session of its own, without drivers on the
        ports
-   * - netlists of both levels
-     - the layout flow
+   * - netlists of both levels after routing
+     - ``seoul_trk.v``, ``trk_cam.v``
      - with scan stitched
    * - SPEF of both levels
-     - the sign-off command's extraction
-     - not built yet
+     - ``seoul_trk.spef``, ``trk_cam.spef``
+     - the layout flow's extraction; the top's holds the partitions as cells
    * - SDC of each level and mode
      - ``constraints/``
      - ``func`` and ``shift``
-   * - IR maps at 1.25 times peak
-     - the sign-off command's voltage results
-     - not built yet
+   * - IR maps at 1.25 times peak, one for each level and rail
+     - ``ir_maps/``
+     - drawn from the sign-off command's voltage results
 
 The SRAM views (``fakeram_256x128``, ``fakeram7_2048x39``) are the ASAP7
 platform's and have a typical timing view only, so every figure that rests
