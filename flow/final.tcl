@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage_corners 5_2_route {SS FF}
+open_stage_corners $::env(FINAL_FROM) {SS FF}
 set reports $build/reports
 
 # every row filled, taps kept

@@ -63,7 +63,7 @@ $(FLOW_BUILD)/trk_cam/3_place.odb: $(FLOW_BUILD)/trk_cam/3_place.sig
 	@python3 scripts/worst_paths.py trk_cam $(FLOW_BUILD)/trk_cam/reports/3_place_paths.tsv $(FLOW_BUILD)/trk_cam/reports/worst_paths.txt
 
 # clock tree, routing and the final database
-# $(call layout_stages,LEVEL,EXTRA_CLOCK_TREE_INPUTS)
+# $(call layout_stages,LEVEL,EXTRA_CLOCK_TREE_INPUTS[,STAGE_BEFORE_FINAL])
 define layout_stages
 $(FLOW_BUILD)/$(1)/4_cts.sig: flow/clock_tree.tcl $(SDC_$(1)) $(FLOW_BUILD)/$(1)/3_place.odb $(SETTINGS_$(1)) $(2) FORCE
 	$$(stamp)
@@ -80,10 +80,10 @@ $(FLOW_BUILD)/$(1)/5_2_route.sig: flow/route_detail.tcl $(SDC_$(1)) $(FLOW_BUILD
 $(FLOW_BUILD)/$(1)/5_2_route.odb: $(FLOW_BUILD)/$(1)/5_2_route.sig
 	$$(call run_stage,$(1),5_2_route,flow/route_detail.tcl)
 
-$(FLOW_BUILD)/$(1)/6_final.sig: flow/final.tcl $(SDC_$(1)) $(FLOW_BUILD)/$(1)/5_2_route.odb $(SETTINGS_$(1)) FORCE
+$(FLOW_BUILD)/$(1)/6_final.sig: flow/final.tcl $(SDC_$(1)) $(FLOW_BUILD)/$(1)/$(or $(3),5_2_route).odb $(SETTINGS_$(1)) FORCE
 	$$(stamp)
 $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.sig
-	$$(call run_stage,$(1),6_final,flow/final.tcl)
+	$$(call run_stage,$(1),6_final,flow/final.tcl,FINAL_FROM=$(or $(3),5_2_route))
 endef
 
 # GDS: the routed DEF streamed by the open layout tool, with the kit's cells and the partitions' own GDS
@@ -141,12 +141,19 @@ $(FLOW_BUILD)/seoul_trk/3_place.odb: $(FLOW_BUILD)/seoul_trk/3_place.sig
 	$(call run_stage,seoul_trk,3_place,flow/place_detail.tcl)
 	@python3 scripts/worst_paths.py seoul_trk $(FLOW_BUILD)/seoul_trk/reports/3_place_paths.tsv $(FLOW_BUILD)/seoul_trk/reports/worst_paths.txt
 
-$(eval $(call layout_stages,seoul_trk,flow/seoul_trk/clock_trunk.tcl))
+$(eval $(call layout_stages,seoul_trk,flow/seoul_trk/clock_trunk.tcl,5_3_eco))
+
+# ECO on the routed top: hold buffers in front of die outputs trimmed to the margin
+$(FLOW_BUILD)/seoul_trk/5_3_eco.sig: flow/route_eco.tcl $(SDC_seoul_trk) $(FLOW_BUILD)/seoul_trk/5_2_route.odb $(SETTINGS_seoul_trk) FORCE
+	$(stamp)
+$(FLOW_BUILD)/seoul_trk/5_3_eco.odb: $(FLOW_BUILD)/seoul_trk/5_3_eco.sig
+	$(call run_stage,seoul_trk,5_3_eco,flow/route_eco.tcl)
 $(FLOW_BUILD)/seoul_trk/6_final.gds: $(FLOW_BUILD)/seoul_trk/6_final.odb $(FLOW_BUILD)/trk_cam/6_final.gds $(VIEWS)/trk_cam.lef flow/gds.py flow/kit.tcl
 	$(call stream,seoul_trk,$(VIEWS)/trk_cam.lef,$(FLOW_BUILD)/trk_cam/6_final.gds)
 
 # DEF and netlist come with each database
-FLOW_STAGES := $(foreach level,trk_cam seoul_trk,$(foreach stage,2_floorplan 3_pdn 3_place_gp 3_place 4_cts 5_1_grt 5_2_route 6_final,$(FLOW_BUILD)/$(level)/$(stage)))
+FLOW_STAGES := $(foreach level,trk_cam seoul_trk,$(foreach stage,2_floorplan 3_pdn 3_place_gp 3_place 4_cts 5_1_grt 5_2_route 6_final,$(FLOW_BUILD)/$(level)/$(stage))) \
+  $(FLOW_BUILD)/seoul_trk/5_3_eco
 $(addsuffix .def,$(FLOW_STAGES)): %.def: %.odb ;
 $(addsuffix .v,$(FLOW_STAGES)): %.v: %.odb ;
 

@@ -104,6 +104,8 @@ set trunk_pad_limit 16
 set trunk_repeater_distance 100
 set setup_margin 10
 set hold_margin 15
+# hold kept above the margin at the die outputs when the ECO trims their hold buffers, in ps
+set eco_hold_guard 15
 
 # routing
 # seconds after which a detailed route that has not closed is stopped
