@@ -1,13 +1,15 @@
 Flat timing and clock insertion
 ===============================
 
-Both routed levels of the flow of commit ``fd60393`` (the same routed DEF as
-``c42ff08``, which the top's second sign-off ran on) were timed flat by
+Both routed levels were timed flat by
 ``make flat-timing``: the top's netlist and SPEF with the partition's netlist
 and SPEF read into each of ``u_cam0`` to ``u_cam3``, the top's SDC of each
 mode, one corner a session. ``make clock-report`` measured both clocks for
 the partition alone, for the top on the partition's timing views and flat.
-Every loaded net was annotated in every session.
+Every loaded net was annotated in every session. The first runs were on the
+flow of commit ``fd60393`` (the same routed DEF as ``c42ff08``, which the
+top's second sign-off ran on); the last on commit ``0a0b3a4``, whose routed
+ECO stage trims a hold buffer in front of ``cam0_ready``.
 
 Flat timing
 -----------
@@ -51,8 +53,33 @@ from the mean clock arrival at the registers. At the top alone the mean
 register shares 49.7 ps of clock path with ``cam_open``. Flat, the
 partitions' 40,000 registers move the mean to 537 ps from 573 ps, and the
 register at the mean sits in ``u_cam2``, 30.8 ps earlier and with no shared
-clock path, so the path loses 80.5 ps. The miss stands in ``signoff/pending``
-(``seoul_trk-flat``).
+clock path, so the path loses 80.5 ps.
+
+The path ends in five hold buffers, while its routed hold slack at FF is
+54.6 ps at the top alone and 68.6 ps flat: hold repair on estimated wires
+inserted them. The routed ECO stage (``flow/route_eco.tcl``, stage
+``5_3_eco``) removes hold buffers in front of each die output, last first,
+while the output keeps the 15 ps hold margin and a 15 ps guard. It removed
+one (``hold26235``, 15.9 ps at FF, 39.5 ps at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack, ps
+     - Before the ECO (``fd60393``)
+     - After (``0a0b3a4``)
+   * - flat, func, SS setup
+     - -2.52 (``cam0_ready``)
+     - +25.71
+   * - flat, func, FF hold
+     - +11.58
+     - +11.58
+   * - flat, shift, SS setup and FF hold
+     - +683.2 and +11.58
+     - +683.2 and +11.58
+   * - top alone after extraction, SS setup and FF hold
+     - +51.2 and +12.6
+     - +51.2 and +12.6
 
 Clock insertion
 ---------------
@@ -140,4 +167,5 @@ not in the project.
 With the partitions balanced to the top, the die outputs launched by the
 top's registers lose their shared clock path at FF in the same way, and the
 pad stages' SS to FF delay ratio (about 1.7) cannot meet the 46 ps and 17 ps
-that the two corners ask for at once. The committed trunk was kept.
+that the two corners ask for at once. The trunk was kept, and the ECO above
+mends the one path.
