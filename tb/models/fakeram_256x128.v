@@ -21,19 +21,25 @@ module fakeram_256x128 (
 
   integer word;
 
-  // Bit 0 of the last word is stuck at 1 in the instance whose path contains the text of
-  // +bank_sram_fault, compared in letters, digits and underscores only, so that the name matches
-  // in RTL and in netlists. The fault is for BIST, and no run that sets it tracks from that word.
+  // Bit 0 of the last word is stuck at 1 in the instance whose path holds the parts of
+  // +bank_sram_fault, split at dots, in their order. Parts and path are compared in letters, digits
+  // and underscores only, so that the name matches in RTL and in netlists, whose flattening may
+  // add to a name. The fault is for BIST, and no run that sets it tracks from that word.
   reg [8*200-1:0] fault_text;
   reg [8*200-1:0] path;
-  reg [8*200-1:0] text_letters;
+  reg [8*200-1:0] part;
   reg [8*200-1:0] path_letters;
+  reg [7:0] character;
   reg fault;
+  reg found;
   reg match;
-  integer text_length;
+  integer part_length;
   integer path_length;
+  integer parts;
+  integer search_from;
   integer offset;
   integer position;
+  integer index;
 
   function is_letter(input [7:0] character);
     is_letter = (character >= "a" && character <= "z") || (character >= "A" && character <= "Z")
@@ -45,30 +51,50 @@ module fakeram_256x128 (
     fault_text = 0;
     if ($value$plusargs("bank_sram_fault=%s", fault_text)) begin
       $sformat(path, "%m");
-      text_letters = 0;
       path_letters = 0;
-      text_length = 0;
       path_length = 0;
       for (position = 0; position < 200; position = position + 1) begin
-        if (is_letter(fault_text[8*position +: 8])) begin
-          text_letters[8*text_length +: 8] = fault_text[8*position +: 8];
-          text_length = text_length + 1;
-        end
         if (is_letter(path[8*position +: 8])) begin
           path_letters[8*path_length +: 8] = path[8*position +: 8];
           path_length = path_length + 1;
         end
       end
-      for (offset = 0; text_length > 0 && offset + text_length <= path_length; offset = offset + 1) begin
-        match = 1'b1;
-        for (position = 0; position < text_length; position = position + 1) begin
-          if (path_letters[8*(offset+position) +: 8] != text_letters[8*position +: 8]) begin
-            match = 1'b0;
+
+      // both strings are read from their last character, so the parts are found from the last one back
+      fault = 1'b1;
+      part = 0;
+      part_length = 0;
+      parts = 0;
+      search_from = 0;
+      for (position = 0; position <= 200; position = position + 1) begin
+        character = position < 200 ? fault_text[8*position +: 8] : ".";
+        if (is_letter(character)) begin
+          part[8*part_length +: 8] = character;
+          part_length = part_length + 1;
+        end else if (character == "." && part_length > 0) begin
+          found = 1'b0;
+          for (offset = search_from; !found && offset + part_length <= path_length; offset = offset + 1) begin
+            match = 1'b1;
+            for (index = 0; index < part_length; index = index + 1) begin
+              if (path_letters[8*(offset+index) +: 8] != part[8*index +: 8]) begin
+                match = 1'b0;
+              end
+            end
+            if (match) begin
+              found = 1'b1;
+              search_from = offset + part_length;
+            end
           end
+          if (!found) begin
+            fault = 1'b0;
+          end
+          parts = parts + 1;
+          part = 0;
+          part_length = 0;
         end
-        if (match) begin
-          fault = 1'b1;
-        end
+      end
+      if (parts == 0) begin
+        fault = 1'b0;
       end
     end
   end
