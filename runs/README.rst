@@ -109,6 +109,17 @@ SRAMs and, for the top, without the partitions.
      - 0
      - 40,556
      - 509.8 x 382.3
+   * - ``make signoff RECORD=1`` (clean clone)
+     - ``fab37f4``, top at ``53da931``
+     - both
+     - sign-off, PASS at both levels
+     - +41.6, +48.5
+     - 0
+     - +6.8 and +11.6 ps at FF
+     - 0
+     - 0
+     - 38,866, 40,556
+     - 178.4 x 182.5, 509.8 x 382.3
 
 Records
 -------
@@ -120,9 +131,17 @@ Records
 - ``workload_iteration.rst``: the iteration interval of the workload run.
 - ``signoff_trk_cam.rst``: the partition's sign-off, which passes.
 - ``signoff_seoul_trk.rst``: the top's first sign-off and its misses.
+- ``flat_timing.rst``: flat timing across the hierarchy, clock insertion at
+  each level and flat, the trunk trials and the routed ECO.
+- ``signoff_final.rst``: both levels signed off from a clean checkout, the own
+  checks and the IR maps.
 
 Pictures
 --------
 
 ``seoul_trk_place.png`` and ``trk_cam_place.png`` show the placed levels of
-``place_2`` (cell density over the floorplan).
+``place_2`` (cell density over the floorplan). ``seoul_trk_route.png`` and
+``trk_cam_route.png`` show the routed levels of commit ``0a0b3a4`` with their
+signal wires (``make pictures-routed``). ``ir_LEVEL_NET.png`` are the IR maps
+at 1.25 times peak power of the run in ``signoff_final.rst``, drawn by
+``make ir-maps``.
