@@ -120,6 +120,17 @@ SRAMs and, for the top, without the partitions.
      - 0
      - 38,866, 40,556
      - 178.4 x 182.5, 509.8 x 382.3
+   * - ``make signoff`` (clean clone)
+     - ``f8e8519``
+     - both
+     - sign-off, PASS at both levels, record matched
+     - +41.6, +48.5
+     - 0
+     - +6.8 and +11.6 ps at FF
+     - 0
+     - 0
+     - 38,866, 40,556
+     - 178.4 x 182.5, 509.8 x 382.3
 
 Records
 -------

@@ -17,7 +17,19 @@ Both levels signed off::
    SIGNOFF PASS seoul_trk: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 ``lock`` is not applicable in a clone that stands alone, and ``record`` is
-not compared in a run that writes it. The whole ``make signoff`` took 110
+not compared in a run that writes it.
+
+A second ``make signoff``, without ``RECORD``, ran in another fresh clone of
+commit ``f8e8519``, which holds the recorded figures. It built both levels
+from the empty folder again, to the same layout, and compared every main
+figure with ``runs/signoff.csv``::
+
+   SIGNOFF PASS trk_cam: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS seoul_trk: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Its ``record`` check passed 20 of 20 items at each level, and its own checks
+ended as in the first run (9 passed, the listed miss ``seoul_trk-cells``).
+The whole run took 94 minutes. The whole ``make signoff`` took 110
 minutes: 18 for ``trk_cam``, 90 for the top and under 2 for the own
 checks.
 
