@@ -64,3 +64,7 @@ min = 0.8
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 640
+
+[[goal]]
+figure = "die_area_um2"
+max = 194892

@@ -28,3 +28,7 @@ macro_mw.fakeram_256x128 = 2.0
 
 [limits]
 ir_drop_pct = 0.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 32565
