@@ -91,19 +91,23 @@ handoff: $(ROUTED_RESULTS) views ir-maps
 	cp $(IR_MAPS_BUILD)/*.png $(HANDOFF)/ir_maps/
 	@cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS && cat SHA256SUMS
 
-# targets of the specification that sign-off does not measure: cell counts and the SLVT share
+# targets of the specification that sign-off does not measure: cell counts against the planned
+# sizes and the SLVT share
 TARGET_STAGE ?= 3_place
 
 check-targets: $(foreach level,$(LEVELS),build/$(level)/synth/netlist.v build/$(level)/$(TARGET_STAGE).v)
 	status=0; $(foreach level,$(LEVELS),python3 scripts/check_targets.py --level $(level) \
 		--synth-results build/$(level)/synth/results.txt --netlist build/$(level)/$(TARGET_STAGE).v || status=1;) exit $$status
 
-# the same check must fail on a netlist whose cells are turned to SLVT
+# the same check must fail on a netlist whose cells are turned to SLVT, and on a count over the bound
 check-targets-bad: build/trk_cam/synth/netlist.v build/trk_cam/$(TARGET_STAGE).v
 	@mkdir -p build/checks
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' build/trk_cam/$(TARGET_STAGE).v > build/checks/slvt_heavy.v
 	! python3 scripts/check_targets.py --level trk_cam --synth-results build/trk_cam/synth/results.txt \
 		--netlist build/checks/slvt_heavy.v
+	sed 's/^cells .*/cells 58501/' build/trk_cam/synth/results.txt > build/checks/cells_over.txt
+	! python3 scripts/check_targets.py --level trk_cam --synth-results build/checks/cells_over.txt \
+		--netlist build/trk_cam/$(TARGET_STAGE).v
 
 # unit benches of the RTL blocks, in both simulators
 UNIT_FOLDERS = infra sampler cam arith top

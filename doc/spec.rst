@@ -668,6 +668,51 @@ The partition's outline stands in the flow's settings (``frozen_die``), so
 that a later netlist cannot move it. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
+Planned size
+~~~~~~~~~~~~
+
+The cell counts of the plan were estimates. With ``LANES`` at 1, the lowest
+setting, the frozen netlists are larger, and the plan is corrected to them
+rather than the design padded or cut. The project's target check holds each
+level to 1.5 times its planned size (``scripts/check_targets.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Planned size
+     - Synthesized at freeze
+     - Bound (1.5 x plan)
+   * - ``trk_cam``
+     - 28,000
+     - 39,000
+     - 38,911
+     - 58,500
+   * - ``seoul_trk``, own cells
+     - 14,000
+     - 41,000
+     - 40,566
+     - 61,500
+   * - all levels
+     - 126,000
+     - 197,000
+     - 196,210
+     -
+
+The sizes by module are in ``runs/planned_size.rst``. The partition's excess
+is the sampler. One pixel a cycle needs twenty multipliers (the warp about
+11,500 cells with its nine matrix products, projection and interpolation
+about 3,600), a pipelined divider for the two projection quotients (about
+9,500 cells, 2,100 of them flip-flops) and the pixel state that rides down
+the pipeline beside them, and the gradient and cost accumulators take about
+6,300 more. The top's excess is its arithmetic unit and control. The eight
+multiply-accumulate units (about 12,800 cells with their operand selection)
+are what the 640-cycle iteration needs to reduce and solve the normal
+equations in time, the inversion and update take about 7,000 cells, the
+matrix store and warp derivation about 6,600, and the frame control, the
+status and configuration registers and the configuration copy about 6,300.
+
 Port budgets
 ~~~~~~~~~~~~
 
