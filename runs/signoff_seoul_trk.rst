@@ -29,9 +29,11 @@ It failed on five checks:
      - survivors that the model's cases cannot show at the ports
        (``signoff/pending``)
    * - ``crossings``
-     - a shift-mode reset entry matched no crossing
-     - removed from the configuration; ``--only crossings`` then passed
-       (``seoul_trk.lead-crossings``)
+     - the ``[[crossing]]`` entry of scheme ``reset`` for ``core_rst_n`` and
+       ``ring_rst_n`` in mode ``shift`` matched no crossing
+     - that entry was removed from ``signoff/seoul_trk.toml`` (commit
+       ``be491ae``), since the check does not search mode ``shift``; a
+       sign-off run of the crossings check alone then passed
    * - ``levels``, ``record``
      - the partition's run was then FAIL for want of its record row; the
        top has no record row
