@@ -96,6 +96,36 @@ To change the configuration or start BIST, clear ``run``, poll
 tracks), write, and set ``run`` again. Writes made while ``run`` is set or
 before ``stopped`` rises are refused without a sign.
 
+Keyframe interval
+-----------------
+
+The rig pose is updated to first order and its rotation is never
+re-orthonormalized, so it stretches a little with every frame tracked against
+one keyframe. Only the next keyframe switch, which loads the header pose,
+clears the stretch. Software that sends keyframes must keep the sum of the
+squared rotations of the frames tracked against one keyframe, in degrees a
+frame, below 5.6. This holds the stretch below 0.1%, which turns a ray by at
+most 0.057 degrees. Above about 1.7 degrees a frame the sum is stricter than
+needed, because the first iteration takes only part of a large step, and the
+measured interval in the table applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rotation a frame
+     - New keyframe at least every
+   * - 0.59 degrees (testbench motion)
+     - 16 frames
+   * - 1.2 degrees
+     - 3 frames
+   * - 2.4 degrees (largest motion tracked in the model)
+     - 2 frames
+
+A keyframe held longer is still tracked, but its error grows with the
+stretch (0.45 degrees after 300 frames at the testbench's motion). The
+figures come from the reference model at ``ITERATIONS`` = 4
+(``runs/rotation_drift.rst``).
+
 BIST
 ----
 

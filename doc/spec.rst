@@ -430,9 +430,15 @@ rig pose to first order, ``T <- T exp(-delta)``:
    R'[i][j] = sat(((R[i][j] << 16) - sum_k R[i][k] * W[k][j]) >> 16, 18)
    t'[i]    = sat(((t[i] << 16) - sum_k R[i][k] * v[k]) >> 16, 18)
 
-The rotation is not re-orthonormalized. The first-order step grows its scale
-by about ``|w|^2`` each iteration, which stays below 0.1% over a keyframe at
-the motion rates of a headset.
+The rotation is not re-orthonormalized. The first-order step stretches ``R``
+by about ``|w|^2 / 2`` across ``w`` each iteration, the floor of the shift adds
+up to about 3 x 2^-17, and a skew update removes neither. In the model at the
+testbench's motion (0.59 degrees and 5.1 mm a frame, ``ITERATIONS`` = 4) the
+scale error reaches 0.1% at frame 17 and 1.5% at frame 300 of one keyframe, and
+the tracking error grows from 0.02 to 0.45 degrees. At 2.4 degrees a frame it
+reaches 0.1% at frame 3 (``runs/rotation_drift.rst``). A keyframe must
+therefore be sent before the sum of the squared frame rotations, in degrees,
+reaches 5.6 (``doc/integration.rst``).
 
 The iteration's cost and count (the sums over the four partitions) are kept
 for the status registers.

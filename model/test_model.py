@@ -10,6 +10,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 if ROOT not in sys.path:
     sys.path.insert(0, ROOT)
 
+from model import drift  # noqa: E402
 from model import gen_cases  # noqa: E402
 from model import scene  # noqa: E402
 from model import system  # noqa: E402
@@ -347,6 +348,16 @@ class Plausibility(unittest.TestCase):
         self.assertLess(final[0], start[0] / 4)
         self.assertLess(final[1], start[1] / 4)
         self.assertLess(driver.tracker.largest_jr, 1 << 13)
+
+    def test_rotation_drift(self):
+        run = drift.track(drift.path(3, 1))
+        rows = drift.replay(run["header"], run["deltas"], run["poses"])
+        self.assertGreater(rows[-1]["scale"], 1e-4)
+        self.assertLess(rows[-1]["scale"], drift.SCALE_BOUND)
+        self.assertLess(rows[-1]["angle"], 0.01)
+        run["deltas"][1][0][3] += 1
+        with self.assertRaises(RuntimeError):
+            drift.replay(run["header"], run["deltas"], run["poses"])
 
 
 class GeneratedCases(unittest.TestCase):
