@@ -24,7 +24,7 @@ endef
 
 stamp = @scripts/stamp $@ $(filter-out FORCE,$^)
 
-.PHONY: floorplan place views route final gds ir bumps pictures pictures-routed check-floorplan check-floorplan-bad check-gates check-gates-bad FORCE
+.PHONY: floorplan place views top-views route final gds ir bumps pictures pictures-routed check-floorplan check-floorplan-bad check-gates check-gates-bad FORCE
 floorplan: $(FLOW_BUILD)/trk_cam/2_floorplan.odb $(FLOW_BUILD)/seoul_trk/2_floorplan.odb
 place: $(FLOW_BUILD)/trk_cam/3_place.odb $(FLOW_BUILD)/seoul_trk/3_place.odb
 views: $(PARTITION_VIEWS)
@@ -63,7 +63,7 @@ $(FLOW_BUILD)/trk_cam/3_place.odb: $(FLOW_BUILD)/trk_cam/3_place.sig
 	@python3 scripts/worst_paths.py trk_cam $(FLOW_BUILD)/trk_cam/reports/3_place_paths.tsv $(FLOW_BUILD)/trk_cam/reports/worst_paths.txt
 
 # clock tree, routing and the final database
-# $(call layout_stages,LEVEL,EXTRA_CLOCK_TREE_INPUTS[,STAGE_BEFORE_FINAL])
+# $(call layout_stages,LEVEL,EXTRA_CLOCK_TREE_INPUTS[,ROUTED_STAGE])
 define layout_stages
 $(FLOW_BUILD)/$(1)/4_cts.sig: flow/clock_tree.tcl $(SDC_$(1)) $(FLOW_BUILD)/$(1)/3_place.odb $(SETTINGS_$(1)) $(2) FORCE
 	$$(stamp)
@@ -80,10 +80,18 @@ $(FLOW_BUILD)/$(1)/5_2_route.sig: flow/route_detail.tcl $(SDC_$(1)) $(FLOW_BUILD
 $(FLOW_BUILD)/$(1)/5_2_route.odb: $(FLOW_BUILD)/$(1)/5_2_route.sig
 	$$(call run_stage,$(1),5_2_route,flow/route_detail.tcl)
 
-$(FLOW_BUILD)/$(1)/6_final.sig: flow/final.tcl $(SDC_$(1)) $(FLOW_BUILD)/$(1)/$(or $(3),5_2_route).odb $(SETTINGS_$(1)) FORCE
+# Vt recovery by setup slack, one corner a session
+$(FLOW_BUILD)/$(1)/5_4_vt.sig: flow/vt_recover.tcl $(SDC_$(1)) $(FLOW_BUILD)/$(1)/$(or $(3),5_2_route).odb $(SETTINGS_$(1)) FORCE
+	$$(stamp)
+$(FLOW_BUILD)/$(1)/5_4_vt.odb: $(FLOW_BUILD)/$(1)/5_4_vt.sig
+	$$(call run_stage,$(1),5_4_vt_before,flow/vt_recover.tcl,VT_STEP=before VT_FROM=$(or $(3),5_2_route))
+	$$(call run_stage,$(1),5_4_vt_setup,flow/vt_recover.tcl,VT_STEP=setup VT_FROM=$(or $(3),5_2_route))
+	$$(call run_stage,$(1),5_4_vt_hold,flow/vt_recover.tcl,VT_STEP=hold)
+
+$(FLOW_BUILD)/$(1)/6_final.sig: flow/final.tcl $(SDC_$(1)) $(FLOW_BUILD)/$(1)/5_4_vt.odb $(SETTINGS_$(1)) FORCE
 	$$(stamp)
 $(FLOW_BUILD)/$(1)/6_final.odb: $(FLOW_BUILD)/$(1)/6_final.sig
-	$$(call run_stage,$(1),6_final,flow/final.tcl,FINAL_FROM=$(or $(3),5_2_route))
+	$$(call run_stage,$(1),6_final,flow/final.tcl,FINAL_FROM=5_4_vt)
 endef
 
 # GDS: the routed DEF streamed by the open layout tool, with the kit's cells and the partitions' own GDS
@@ -148,12 +156,22 @@ $(FLOW_BUILD)/seoul_trk/5_3_eco.sig: flow/route_eco.tcl $(SDC_seoul_trk) $(FLOW_
 	$(stamp)
 $(FLOW_BUILD)/seoul_trk/5_3_eco.odb: $(FLOW_BUILD)/seoul_trk/5_3_eco.sig
 	$(call run_stage,seoul_trk,5_3_eco,flow/route_eco.tcl)
+# the top's own views for chip integration, made as the partition's are
+TOP_VIEWS := $(FLOW_BUILD)/seoul_trk/views
+$(TOP_VIEWS)/views.sig: flow/views.tcl $(SDC_seoul_trk) $(FLOW_BUILD)/seoul_trk/6_final.odb $(SETTINGS_seoul_trk) FORCE
+	$(stamp)
+$(TOP_VIEWS)/seoul_trk.lef: $(TOP_VIEWS)/views.sig
+	$(call run_stage,seoul_trk,views_lef,flow/views.tcl,VIEW=lef)
+$(TOP_VIEWS)/seoul_trk_%.lib: $(TOP_VIEWS)/views.sig
+	$(call run_stage,seoul_trk,views_$*,flow/views.tcl,VIEW=$*)
+top-views: $(TOP_VIEWS)/seoul_trk.lef $(foreach view,slow typical fast,$(TOP_VIEWS)/seoul_trk_$(view).lib)
+
 $(FLOW_BUILD)/seoul_trk/6_final.gds: $(FLOW_BUILD)/seoul_trk/6_final.odb $(FLOW_BUILD)/trk_cam/6_final.gds $(VIEWS)/trk_cam.lef flow/gds.py flow/kit.tcl
 	$(call stream,seoul_trk,$(VIEWS)/trk_cam.lef,$(FLOW_BUILD)/trk_cam/6_final.gds)
 
 # DEF and netlist come with each database
 FLOW_STAGES := $(foreach level,trk_cam seoul_trk,$(foreach stage,2_floorplan 3_pdn 3_place_gp 3_place 4_cts 5_1_grt 5_2_route 6_final,$(FLOW_BUILD)/$(level)/$(stage))) \
-  $(FLOW_BUILD)/seoul_trk/5_3_eco
+  $(FLOW_BUILD)/seoul_trk/5_3_eco $(FLOW_BUILD)/trk_cam/5_4_vt $(FLOW_BUILD)/seoul_trk/5_4_vt
 $(addsuffix .def,$(FLOW_STAGES)): %.def: %.odb ;
 $(addsuffix .v,$(FLOW_STAGES)): %.v: %.odb ;
 

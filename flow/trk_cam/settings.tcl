@@ -66,3 +66,16 @@ set hold_margin 15
 # routing
 # seconds after which a detailed route that has not closed is stopped
 set route_time_limit 2400
+
+# Vt recovery
+# Cells move to a higher Vt only where every path through them keeps this setup slack at SS, in ps. The
+# router's extracted slack read within 6 ps of sign-off's here, and flat timing reads paths inside a partition
+# 4 to 6 ps worse than the partition alone.
+set vt_setup_margin 20
+# Where the level starts under the margin, its worst slack may give this much, in ps, since a swapped cell's
+# input capacitance also moves its driver on paths that do not pass through it.
+set vt_setup_tolerance 0.5
+# spare slack beyond the margin that each batch asks of a cell, in ps, largest first
+set vt_slack_steps {200 120 80 50 30 15 5}
+# endpoints whose hold slack at FF is kept from before the swaps, in ps
+set vt_hold_watch 40
