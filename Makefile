@@ -80,9 +80,10 @@ signoff-seoul_trk: signoff-trk_cam $(ROUTED_RESULTS) views
 
 # hand-off views of both levels, from the routed databases and the last sign-off runs' IR results
 HANDOFF = build/handoff
-HANDOFF_VIEWS = $(VIEWS)/trk_cam.lef $(foreach corner,slow typical fast,$(VIEWS)/trk_cam_$(corner).lib)
+HANDOFF_VIEWS = $(foreach level,trk_cam seoul_trk,$(FLOW_BUILD)/$(level)/views/$(level).lef \
+	$(foreach corner,slow typical fast,$(FLOW_BUILD)/$(level)/views/$(level)_$(corner).lib))
 
-handoff: $(ROUTED_RESULTS) views ir-maps
+handoff: $(ROUTED_RESULTS) $(HANDOFF_VIEWS) ir-maps
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF)/ir_maps
 	$(foreach level,$(LEVELS),cp build/$(level)/6_final.gds $(HANDOFF)/$(level).gds && \
 	  cp build/$(level)/6_final.v $(HANDOFF)/$(level).v && cp build/$(level)/6_final.spef $(HANDOFF)/$(level).spef &&) true
@@ -119,7 +120,7 @@ units:
 # The partition is laid out through global placement, its constraints are checked there and the
 # top's on its netlist, and the placed netlist is proved equal to the RTL.
 CI_CHECKS = lock,design,bench,coverage,mutants
-CI_CORES = 6
+CI_CORES = 4
 CI_PLACED = build/trk_cam/3_place_gp
 
 # each step runs even after a failure, and the last line counts both

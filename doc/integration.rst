@@ -9,40 +9,67 @@ Hand-off
 --------
 
 ``make handoff`` collects the views below into ``build/handoff`` with their
-checksums, from the routed databases and the last sign-off run of each
-level. ``make signoff`` builds them after both levels have signed off.
+checksums (``SHA256SUMS``), from the final database of each level after Vt
+recovery and from the last sign-off run of each level. ``make signoff``
+builds them after both levels have signed off.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File in ``build/handoff``
-     - Notes
+     - Built from
+     - Corner
    * - GDS of ``seoul_trk`` with the four partitions merged, and of
        ``trk_cam``
      - ``seoul_trk.gds``, ``trk_cam.gds``
-     - the kit's cells merged in
-   * - LEF abstract and Liberty of ``trk_cam`` (slow, typical, fast)
-     - ``trk_cam.lef``, ``trk_cam_slow.lib``, ``trk_cam_typical.lib``,
+     - each level's final DEF, streamed with the kit's cells (the top with
+       the partition's GDS)
+     - none
+   * - abstract LEF of each level
+     - ``seoul_trk.lef``, ``trk_cam.lef``
+     - the final database, pins and obstructions on the routed layers
+     - none
+   * - Liberty timing view of each level
+     - ``seoul_trk_slow.lib``, ``seoul_trk_typical.lib``,
+       ``seoul_trk_fast.lib``, ``trk_cam_slow.lib``, ``trk_cam_typical.lib``,
        ``trk_cam_fast.lib``
-     - each corner written in a session of its own, without drivers on the
-       ports
+     - the final database with its SPEF, the ``func`` SDC without driving
+       cells on the ports, and the partition's view of the same corner at
+       the top; one corner a session
+     - SS, TT and FF, as named
    * - netlists of both levels after routing
      - ``seoul_trk.v``, ``trk_cam.v``
-     - with scan stitched
+     - the final database, with scan stitched
+     - none
    * - SPEF of both levels
      - ``seoul_trk.spef``, ``trk_cam.spef``
-     - the layout flow's extraction; the top's holds the partitions as cells
+     - the layout flow's extraction of the final database; the top's holds
+       the partitions as cells
+     - one set of RC rules for every corner
    * - SDC of each level and mode
      - ``constraints/``
-     - ``func`` and ``shift``
+     - ``func`` and ``shift``, as committed
+     - none
    * - IR maps at 1.25 times peak, one for each level and rail
      - ``ir_maps/``
-     - drawn from the sign-off command's voltage results
+     - the sign-off command's voltage results of its last run
+     - TT, on the workload's power window
+
+Each Liberty view is written in a session that holds its own corner alone,
+because with several corners loaded the fast view took the slow
+clock-to-output and hid hold misses at the top. The driving cells of the
+SDC are left out, since a driver on the clock port would be counted into
+every arc.
 
 The SRAM views (``fakeram_256x128``, ``fakeram7_2048x39``) are the ASAP7
-platform's and have a typical timing view only, so every figure that rests
-on them is an estimate.
+platform's and have a typical timing view only, which the flow reads at every
+corner with a 10% derate. Every figure that rests on them is therefore an
+estimate: the arcs to and from the SRAMs in every Liberty view of both
+levels (at SS and FF they are the typical arcs derated, not a corner's own),
+the top's arcs through ``trk_cam`` where the partition's registers face its
+SRAMs, the power of both levels and the IR maps (the SRAMs' stated power, no
+power tables in their views).
 
 Placement in the SoC
 --------------------
