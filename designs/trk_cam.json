@@ -99,9 +99,9 @@
       "+test=frames",
       "+test=pose_stall",
       "+test=conflicts",
-      "+test=reset_core +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=reset_ring +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_both +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_core +seed=2 +verilator+rand+reset+2",
+      "+test=reset_ring +seed=3 +verilator+rand+reset+2",
+      "+test=reset_both +seed=5 +verilator+rand+reset+2",
       "+test=bist +record_sram_fault=g_store[1] +bank_sram_fault=u_cam0.u_feature_bank3",
       "+test=registers"
     ]

@@ -133,3 +133,27 @@ xcheck-bad:
 	    || { echo "$$signal stayed known in the damaged RTL"; exit 1; }; \
 	  grep -m 3 "^ERROR $$signal " $(XCHECK_BUILD)/bad/damaged.log; \
 	  echo "unknown outputs: $$signal unknown once its reset was removed, as it must be"
+
+# own seed and start state for every random start of the gate-level runs
+.PHONY: gatesim-starts gatesim-starts-bad
+SIGNOFF_DIRS ?= build/signoff/trk_cam build/signoff/seoul_trk
+GATESIM_STARTS_BUILD ?= $(CHECKS_BUILD)/gatesim_starts
+
+gatesim-starts:
+	@python3 scripts/gatesim_starts.py $(SIGNOFF_DIRS)
+
+# a copy of the first folder's logs in which one run's second start repeats its first must fail
+gatesim-starts-bad:
+	@bad=$(GATESIM_STARTS_BUILD)/bad/$(notdir $(firstword $(SIGNOFF_DIRS))); rm -rf $$bad; \
+	for netlist in synth final; do \
+	  mkdir -p $$bad/gatesim/$$netlist && cp $(firstword $(SIGNOFF_DIRS))/gatesim/$$netlist/run.*.log* $$bad/gatesim/$$netlist/ || exit 1; \
+	done; \
+	first=$$(ls $$bad/gatesim/final/run.*.seed1.log | head -1); \
+	cp $$first $${first%.seed1.log}.seed2.log && cp $$first.cmd $${first%.seed1.log}.seed2.log.cmd || exit 1; \
+	python3 scripts/gatesim_starts.py $$bad > $$bad.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|gatesim starts)' $$bad.log; \
+	test $$status = 1 || { echo "gatesim starts of $$bad passed, and must fail"; exit 1; }; \
+	grep -q -E '^FAIL .* final .*: seed [0-9]+ repeated \(seed1, seed2\)' $$bad.log \
+	  && grep -q -E '^FAIL .* final .*: tag [0-9a-f]+ repeated \(seed1, seed2\)' $$bad.log \
+	  || { echo "gatesim starts of $$bad failed, but not on the repeated start"; exit 1; }; \
+	echo "gatesim starts: the repeated start failed, as it must"

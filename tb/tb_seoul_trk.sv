@@ -166,6 +166,29 @@ module tb_seoul_trk;
                      cam_valid, cam_ready, rec_valid, rec_ready, pose_valid, pose_ready, core_rst_n, ring_rst_n);
   endfunction
 
+  // start state
+  // start_noise is never written, so it keeps the value that the simulator's start gave it.
+  logic [63:0] start_noise;
+
+  function automatic logic [63:0] output_fold();
+    logic [255:0] outputs;
+    logic [63:0] fold;
+    outputs = {23'h0, scan_out, ring_out, pose_valid, pose_tag, pose_data, rec_ready, cam_ready};
+    fold = 64'h0;
+    for (int w = 0; w < 4; w++) begin
+      fold ^= outputs[64 * w +: 64];
+    end
+    return fold;
+  endfunction
+
+  // Printed before either reset is first asserted, so that the line names the start state. The simulator's seed
+  // is not shown, because reading it takes a call out of SystemVerilog. It stands on the run's command line.
+  function automatic void report_start();
+    logic [63:0] outputs;
+    outputs = output_fold();
+    $display("start: tag 0x%016h, outputs 0x%016h, bench seed %0d", start_noise ^ outputs, outputs, seed);
+  endfunction
+
   // verdict
   int core_cycle;
 
@@ -2560,6 +2583,7 @@ module tb_seoul_trk;
     settings(test);
     expect_faults();
     shadow_init();
+    report_start();
     drive_idle();
     load_expect();
     bring_up();
