@@ -1,11 +1,11 @@
 # step NAME [--pending KEY] COMMAND..: runs one step, logs it to build/$steps_folder/NAME.log and counts it
+# step_beside NAME [--pending KEY] COMMAND..: the same, beside the steps that follow, until wait_steps
 # A failed step whose key stands in signoff/pending is a listed miss: it is counted as failed but does not fail the whole.
 
-passed=0
-failed=0
-failures=()
-listed=()
+results=build/$steps_folder/results.tsv
 mkdir -p "build/$steps_folder"
+: > "$results"
+beside=()
 
 listed_miss() {
   [ -n "$1" ] && grep -q "^$1 " signoff/pending 2> /dev/null
@@ -21,29 +21,46 @@ step() {
   fi
   local log=build/$steps_folder/$name.log
   local began=$SECONDS
+  local outcome
   echo "$steps_folder: $name"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    outcome=passed
     echo "$steps_folder: $name passed in $((SECONDS - began)) s"
   else
-    failed=$((failed + 1))
-    if listed_miss "$key"; then
-      listed+=("$name ($key)")
-    else
-      failures+=("$name")
-    fi
+    outcome=failed
+    listed_miss "$key" && outcome="listed $key"
     echo "$steps_folder: $name FAILED in $((SECONDS - began)) s; last lines of $log:"
     tail -25 "$log"
   fi
+  printf '%s\t%s\t%s\t%s\n' "$name" "$outcome" "$((SECONDS - began))" "$began" >> "$results"
+}
+
+step_beside() {
+  step "$@" &
+  beside+=($!)
+}
+
+wait_steps() {
+  for id in "${beside[@]}"; do
+    wait "$id"
+  done
+  beside=()
 }
 
 steps_summary() {
-  if ((${#listed[@]} > 0)); then
-    echo "$steps_folder: listed misses (signoff/pending): ${listed[*]}"
+  wait_steps
+  local passed failed failures listed
+  passed=$(awk -F'\t' '$2 == "passed"' "$results" | wc -l)
+  failed=$(awk -F'\t' '$2 != "passed"' "$results" | wc -l)
+  failures=$(awk -F'\t' '$2 == "failed" {printf " %s", $1}' "$results")
+  listed=$(awk -F'\t' '$2 ~ /^listed/ {sub(/^listed /, "", $2); printf " %s (%s)", $1, $2}' "$results")
+  echo "$steps_folder: step times (s): $(awk -F'\t' '{printf " %s %s", $1, $3}' "$results")"
+  if [ -n "$listed" ]; then
+    echo "$steps_folder: listed misses (signoff/pending):$listed"
   fi
-  if ((${#failures[@]} > 0)); then
-    echo "$steps_folder: failed steps: ${failures[*]}"
+  if [ -n "$failures" ]; then
+    echo "$steps_folder: failed steps:$failures"
   fi
-  echo "$steps_folder: $passed passed, $failed failed"
-  ((${#failures[@]} == 0))
+  echo "$steps_folder: $passed passed, $failed failed, in $SECONDS s"
+  [ -z "$failures" ]
 }
