@@ -138,3 +138,5 @@ ci-equivalence: $(CI_PLACED).v build/trk_cam/synth/netlist.v
 	$(call prove,trk_cam,$(CI_PLACED).v,build/trk_cam/equivalence/placed,,build/trk_cam/synth/stages,scan,$(call rtl,trk_cam))
 
 FORCE:
+
+include scripts/arrays.mk
