@@ -65,12 +65,12 @@ sim:
 flow: gds views
 
 # sign-off of every level, the partition first, and the project's own checks of the routed design
-# RECORD=1 writes each level's figures to runs/signoff.csv.
+# RECORD=1 writes each level's figures to runs/signoff.csv, and RELEASE=1 applies the release bars.
 SIGNOFF_CORES = 8
 ROUTED_RESULTS = $(foreach level,$(LEVELS),build/$(level)/synth/netlist.v build/$(level)/6_final.def build/$(level)/6_final.gds)
 
 signoff: $(ROUTED_RESULTS) views
-	SIGNOFF_CORES=$(SIGNOFF_CORES) RECORD=$(RECORD) scripts/signoff_steps
+	SIGNOFF_CORES=$(SIGNOFF_CORES) RECORD=$(RECORD) RELEASE=$(RELEASE) scripts/signoff_steps
 
 signoff-trk_cam: build/trk_cam/synth/netlist.v build/trk_cam/6_final.def build/trk_cam/6_final.gds
 	signoff run signoff/trk_cam.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record)
