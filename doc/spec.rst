@@ -798,3 +798,58 @@ balanced and registered on both sides to limit glitch power. Both follow
 Programming for Vth Assignment and Path Balancing* (Lu and Agrawal), section
 3.1 on high-Vth assignment off the critical path and section 3.2 on balancing
 path delays against glitches.
+
+Vt recovery
+~~~~~~~~~~~
+
+Vt recovery runs on the routed database of each level (stage ``5_4_vt``),
+one corner a session. At SS alone, a cell moves from SLVT to LVT or from LVT
+to RVT when every path through it keeps the level's margin and a spare that
+falls from 200 to 5 ps in seven batches. Cells on paths that fall under the
+margin after a batch are moved back and kept. At FF alone, an endpoint that
+lost hold to the swaps and lies under the hold margin of 15 ps gets back the
+cells on the nets of its shortest path and of its two ends' clock pins. The
+flavours share their footprints and pins, so no wire changes. Clock tree
+cells and clock gates keep their Vt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - ``trk_cam``
+     - ``seoul_trk``
+   * - setup margin at SS
+     - 20 ps
+     - 40 ps
+   * - reason
+     - the router's extracted slack read within 6 ps of sign-off's, and
+       flat timing reads paths inside a partition 4 to 6 ps worse
+     - flat timing read the top's own paths up to 23 ps worse than the top
+       alone, since the partitions' registers are clocked 36 ps ahead
+
+The figures before and after are in ``runs/vt_recovery.rst``.
+
+Multiply arrays
+~~~~~~~~~~~~~~~
+
+The multiply arrays are the twenty booth multipliers of each partition's
+sampler (eleven in the warp, two in the projection, seven in the
+accumulator) with the interpolator's carry-save tree, and the eight
+multiply-accumulate units of the top. On the workload's power window at TT
+the arrays of one partition draw 7.07 mW, 31% of the partition's
+standard-cell power and 11% of its power with the SRAMs, and across the
+block 28.4 mW of 270.1 mW (10.5%). The top's units are idle in that window,
+since it lies in the sampling phase, and draw only leakage and clock pin
+power (0.11 mW). Sign-off's activity comes from a run without cell delays,
+so it leaves glitches out. One warp multiplier run with its TT delays over
+the same window toggled its internal nets 35% more than without delays, and
+none of that reached its registered outputs, so the arrays' own power may
+be up to 1.5 times the figure above (``runs/array_power.rst``).
+
+Every partition multiplier and the interpolator tree end in registers in
+the final netlists. Their operands come straight from registers, except the
+warp's depth and rotation products, which take the rotation and translation
+through logic. Every multiply-accumulate unit registers its operands and its
+product, so its multiplier is registered on both sides. Units 3 to 5 also
+add the ring heads through logic, and their accumulators drive
+``sums[5:3]`` out of the unit without a register.
