@@ -1,0 +1,61 @@
+CI time
+=======
+
+``.ci/run`` (``make ci``, ``scripts/ci_steps``) ran in a fresh clone with an
+empty HOME and an empty build folder. The first run below is the last one of
+the earlier layout of the steps (commit ``f8e8519``), in which every step ran
+in turn. The second is commit ``c10ca5a``, in which the top's function checks
+run beside the rest. The step runner now writes every step's time to
+``build/ci/results.tsv``, from which the second column comes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``f8e8519`` (s)
+     - ``c10ca5a`` (s)
+   * - model self-test, design files
+     - 5
+     - 7
+   * - unit benches
+     - 218
+     - 206
+   * - ``trk_cam`` bench, coverage, mutants (sign-off)
+     - 293 at 6 cores
+     - 332 at 4 cores
+   * - synthesis of both levels, with the partition laid out to its views
+     - 60
+     - 80
+   * - gates, floorplan, their damaged copies, equivalence
+     - 20
+     - 19
+   * - early checks of both levels
+     - 106
+     - 102
+   * - targets, scan shift, unknown outputs and their damaged copies
+     - 50
+     - 47
+   * - ``seoul_trk`` bench, coverage, mutants (sign-off)
+     - 1,165 at 6 cores, in turn
+     - 1,014 at 8 cores, beside the rest
+   * - whole run
+     - 1,917 (31 min 57 s)
+     - 1,014 (16 min 55 s)
+
+The top's function checks were 61% of the earlier run, and within them the
+mutants take nearly all the time: 30 mutants and 20 control mutants, each of
+which repeats the bench's eleven runs until one fails. They now start first,
+on eight cores, and every other step runs in turn on the remaining cores
+(793 s in all), so the run takes as long as the top's mutants. No step was
+dropped: all 18 steps that the README lists ran and passed.
+
+The top's early check waits for the partition's timing view, which the top's
+synthesis reads. Laying the partition out to that view takes about 62 s of
+the synthesis step (floorplan to final, Vt recovery included, and the three
+views), so starting the top from an earlier view would save at most a
+minute, and the top's timing would then rest on a view that the routed
+partition does not match.
+
+The machine of the second run also ran a sign-off recording run on eight
+cores for its first 20 minutes, so its figures are, if anything, slower than
+on a quiet machine.
