@@ -4,19 +4,19 @@ seoul_trk,bench_lane_rate,0.9552
 seoul_trk,bench_power_from_ns,31252.7
 seoul_trk,bench_power_to_ns,31581.7
 seoul_trk,bench_update_cycles,48
-seoul_trk,cell_area_um2,8468.05
+seoul_trk,cell_area_um2,8317.9
 seoul_trk,core_area_um2,194341
 seoul_trk,die_area_um2,194891
 seoul_trk,excepted_endpoints,5400
 seoul_trk,exceptions,16
-seoul_trk,hold_slack_ns,0.011646
+seoul_trk,hold_slack_ns,0.012522
 seoul_trk,max_delays_ns,10.94
 seoul_trk,period_ns,0.94
-seoul_trk,power_mw,270.111
-seoul_trk,setup_slack_ns,0.04853
-seoul_trk,synth_cells,40560
+seoul_trk,power_mw,269.551
+seoul_trk,setup_slack_ns,0.022489
+seoul_trk,synth_cells,40332
 seoul_trk,timed_endpoints,45200
-seoul_trk,wire_length_um,595653
+seoul_trk,wire_length_um,597608
 trk_cam,bench_iteration_cycles,629
 trk_cam,bench_lane_rate,0.9552
 trk_cam,bench_power_from_ns,31252.7
@@ -27,11 +27,11 @@ trk_cam,core_area_um2,16608.6
 trk_cam,die_area_um2,32564.5
 trk_cam,excepted_endpoints,376
 trk_cam,exceptions,8
-trk_cam,hold_slack_ns,0.006841
+trk_cam,hold_slack_ns,0.00687
 trk_cam,max_delays_ns,10.94
 trk_cam,period_ns,0.94
-trk_cam,power_mw,64.1849
-trk_cam,setup_slack_ns,0.041634
+trk_cam,power_mw,64.0478
+trk_cam,setup_slack_ns,0.023845
 trk_cam,synth_cells,38903
 trk_cam,timed_endpoints,29246
 trk_cam,wire_length_um,320483
