@@ -835,12 +835,12 @@ Multiply arrays
 The multiply arrays are the twenty booth multipliers of each partition's
 sampler (eleven in the warp, two in the projection, seven in the
 accumulator) with the interpolator's carry-save tree, and the eight
-multiply-accumulate units of the top. On the workload's power window at TT
-the arrays of one partition draw 7.07 mW, 31% of the partition's
-standard-cell power and 11% of its power with the SRAMs, and across the
-block 28.4 mW of 270.1 mW (10.5%). The top's units are idle in that window,
-since it lies in the sampling phase, and draw only leakage and clock pin
-power (0.11 mW). Sign-off's activity comes from a run without cell delays,
+multiply-accumulate units of the top. On the workload's power window at TT,
+after Vt recovery, the arrays of one partition draw 6.98 mW, 31% of the
+partition's standard-cell power and 11% of its power with the SRAMs, and
+across the block 28.1 mW of 269.6 mW (10.4%). The top's units are idle in
+that window, since it lies in the sampling phase, and draw only leakage and
+clock pin power (0.12 mW). Sign-off's activity comes from a run without cell delays,
 so it leaves glitches out. One warp multiplier run with its TT delays over
 the same window toggled its internal nets 35% more than without delays, and
 none of that reached its registered outputs, so the arrays' own power may

@@ -106,6 +106,29 @@ array-glitch`` shows no change of any input in its 350 cycles, and
 ``issuing`` stays low, so they draw only leakage and the internal power of
 their clock pins.
 
+After Vt recovery
+-----------------
+
+The same script on the sign-off folders of the release build (commit
+``1bff1d8``, built again unchanged for ``a2141d5``; the partition's full
+recording run and the top's power run) gives the figures below, which the
+specification quotes. The arrays lost a little internal power with their
+cells' higher Vt, and their leakage halved.
+
+.. table:: Multiply arrays after Vt recovery, mW at TT over the same window
+
+   =============================  ====  ======  ========  =========  =======  ======  ======  ==========
+   Array                          Inst  Cells   Internal  Switching  Leakage  Total   Cells%  With SRAMs
+   =============================  ====  ======  ========  =========  =======  ======  ======  ==========
+   ``trk_cam`` arrays             21    15232   3.8803    3.1000     0.0024   6.9827  30.96%  10.90%
+   ``seoul_trk`` units            8     11310   0.0700    0.0366     0.0183   0.1248  2.80%   0.05%
+   =============================  ====  ======  ========  =========  =======  ======  ======  ==========
+
+Across the block the arrays draw 4 x 6.983 + 0.125 = 28.1 mW of 269.6 mW
+(10.4%). The level totals are 22.557 mW of standard cells (64.048 mW with
+SRAMs) in ``trk_cam`` and 4.456 mW (269.551 mW with the partitions) in the
+top.
+
 Glitches
 --------
 
@@ -182,6 +205,12 @@ up.
    MAC units 3 and 4             2     206          120         86              0             602              26
    MAC unit 5                    1     91           47          43              1             279              25
    ============================  ====  ===========  ==========  ==============  ============  ===============  ======
+
+On the final netlists of the release build (``make array-registering``,
+after Vt recovery and the top's new synthesis) the partition's table is the
+same, and the top's units keep the same pattern: units 0 to 2, 6 and 7 take
+their inputs from registers and drive none out unregistered, while units 3
+to 5 take 43 inputs each through logic and drive 273 to 337 output cells.
 
 Every ``trk_booth_multiplier`` and the interpolator tree end in registers, so
 all their outputs are registered. The warp's depth and rotation products take
