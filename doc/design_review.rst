@@ -104,8 +104,10 @@ a second reading of the plan and the requirements. Bench runs are named as in
      - Stream ports budgeted from the real wire: about 200 ps in the top,
        290 ps in the partition.
      - Flat timing across the hierarchy on the routed design
-       (``make flat-timing``): the stream ports keep +102.4 ps of setup at
-       SS and +28.2 ps of hold at FF (``runs/flat_timing.rst``).
+       (``make flat-timing``): in the release run the stream ports keep
+       +43.4 ps of setup at SS and +37.0 ps of hold at FF
+       (``runs/release_1_0.rst``; +102.4 and +28.2 ps before Vt recovery,
+       ``runs/flat_timing.rst``).
    * - R12
      - Two partition rows and H need 332 um against a 331 um die, and the
        north row of bumps overhangs the die.
@@ -113,7 +115,8 @@ a second reading of the plan and the requirements. Bench runs are named as in
      - Die about 443 x 332 um. Pads are clipped at the die edge in the IR
        model.
      - Floorplan check in CI, and the top's ``ir`` check with the bumps as
-       sources, 1.750% at peak (``runs/signoff_final.rst``).
+       sources, 1.746% at peak in the release run
+       (``runs/release_1_0.rst``).
    * - S1
      - Three cameras hold frame 7 when the fourth is reset at beat 2,000.
        Each discards to its next ``last``, so the top tracks frames 9, 9, 9

@@ -131,7 +131,39 @@ SRAMs and, for the top, without the partitions.
      - 0
      - 38,866, 40,556
      - 178.4 x 182.5, 509.8 x 382.3
-
+   * - ``make signoff`` (clean clone, lock compared)
+     - ``c4d06d4``
+     - both
+     - sign-off, PASS at both levels, lock and outline goals passed
+     - +41.6, +48.5
+     - 0
+     - +6.8 and +11.6 ps at FF
+     - 0
+     - 0
+     - 38,903, 40,560
+     - 178.4 x 182.5, 509.8 x 382.3
+   * - ``trk_cam.vt-timing``, ``seoul_trk.vt-timing``
+     - ``eb0fac0``
+     - both
+     - sign-off of slack, power, clocks and electrical after Vt recovery
+     - +23.8, +22.5
+     - 0
+     - +6.9 and +12.5 ps at FF
+     - 0
+     - not run
+     - not counted
+     - 178.4 x 182.5, 509.8 x 382.3
+   * - ``make signoff RELEASE=1`` (clean clone, release 1.0)
+     - ``a2141d5``
+     - both
+     - sign-off with release bars, PASS at both levels, record matched
+     - +23.8, +22.5
+     - 0
+     - +6.9 and +12.5 ps at FF
+     - 0
+     - 0
+     - 38,903, 40,332
+     - 178.4 x 182.5, 509.8 x 382.3
 Records
 -------
 
@@ -146,13 +178,26 @@ Records
   each level and flat, the trunk trials and the routed ECO.
 - ``signoff_final.rst``: both levels signed off from a clean checkout, the own
   checks and the IR maps.
+- ``planned_size.rst``: cells, flip-flops and area by module of the frozen
+  netlists, behind the corrected planned sizes.
+- ``signoff_lock.rst``: the clean sign-off with the lock compared and the
+  outline goals.
+- ``gatesim_starts.rst``: the three random starts of the gate-level runs.
+- ``ci_time.rst``: CI's step times before and after its steps were run side
+  by side.
+- ``rotation_drift.rst``: the rotation's drift over 300 frames against one
+  keyframe, in the reference model, and the keyframe rule.
+- ``vt_recovery.rst``: Vt recovery on both levels, before and after.
+- ``array_power.rst``: the multiply arrays' share of peak power, their
+  glitches and their registering.
+- ``release_1_0.rst``: the release run.
 
 Pictures
 --------
 
 ``seoul_trk_place.png`` and ``trk_cam_place.png`` show the placed levels of
 ``place_2`` (cell density over the floorplan). ``seoul_trk_route.png`` and
-``trk_cam_route.png`` show the routed levels of commit ``0a0b3a4`` with their
-signal wires (``make pictures-routed``). ``ir_LEVEL_NET.png`` are the IR maps
-at 1.25 times peak power of the run in ``signoff_final.rst``, drawn by
+``trk_cam_route.png`` show the routed levels of release 1.0 (``a2141d5``)
+with their signal wires (``make pictures-routed``). ``ir_LEVEL_NET.png`` are
+the IR maps at 1.25 times peak power of the release run, drawn by
 ``make ir-maps``.
