@@ -90,7 +90,16 @@ handoff: $(ROUTED_RESULTS) $(HANDOFF_VIEWS) ir-maps
 	cp $(HANDOFF_VIEWS) $(HANDOFF)/
 	cp $(foreach level,$(LEVELS),constraints/$(level)_func.sdc constraints/$(level)_shift.sdc) $(HANDOFF)/constraints/
 	cp $(IR_MAPS_BUILD)/*.png $(HANDOFF)/ir_maps/
-	@cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS && cat SHA256SUMS
+	@cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > ../handoff.sums && mv ../handoff.sums SHA256SUMS
+	@scripts/check_manifest.sh $(HANDOFF) && cat $(HANDOFF)/SHA256SUMS
+
+# the manifest check must fail on a hand-off with a changed file and on one with a file left out
+check-manifest-bad: handoff
+	@rm -rf build/checks/handoff_changed build/checks/handoff_extra && mkdir -p build/checks
+	cp -r $(HANDOFF) build/checks/handoff_changed && echo >> build/checks/handoff_changed/trk_cam.v
+	! scripts/check_manifest.sh build/checks/handoff_changed
+	cp -r $(HANDOFF) build/checks/handoff_extra && touch build/checks/handoff_extra/unlisted.txt
+	! scripts/check_manifest.sh build/checks/handoff_extra
 
 # targets of the specification that sign-off does not measure: cell counts against the planned
 # sizes and the SLVT share
@@ -140,3 +149,4 @@ ci-equivalence: $(CI_PLACED).v build/trk_cam/synth/netlist.v
 FORCE:
 
 include scripts/arrays.mk
+include eco/eco.mk
