@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had no part in it
 and who had only the requirements and the plan. Each finding below is a case
 worked through the plan that fails, with its severity, the fix taken into the
 specification and the test or run that covers it. Findings S1 to S5 come from
-a second reading of the plan and the requirements. Bench runs are named as in
-``tb/README.rst``.
+a second reading of the plan and the requirements, and E1 from the drift run
+of the model after release 1.0, fixed by the ECO of release 1.1. Bench runs are
+named as in ``tb/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +157,21 @@ a second reading of the plan and the requirements. Bench runs are named as in
        levels.
      - ``workload`` prints the window, which the sign-off configuration
        names as its power window.
+   * - E1
+     - After 300 frames against one keyframe at the testbench's motion, the
+       first-order update with its floor leaves ``R`` stretched by 1.5%
+       (``max |R^T R - I|`` 2.3e-2) and the tracking error at 0.45 degrees,
+       from 0.02. A skew update never removes the stretch, so release 1.0
+       needs a keyframe every 16 frames.
+     - medium
+     - Release 1.1 composes to second order and re-orthonormalizes in the
+       same product, ``R (I + E - W + W^2 / 2)`` with
+       ``E = (I - R^T R) / 2`` and ``t - R (v - w x v / 2)``, rounded to
+       nearest, for 5 more update cycles.
+     - ``runs/rotation_drift.rst`` (``python3 -m model.drift`` fails when
+       ``max |R^T R - I|`` passes 1e-4 or the tracking error of the last 48
+       of 300 frames passes twice that of the first 48), the testbench's long
+       tracking case and its assertion on the orthogonality of every pose.
 
 The reviewers confirmed the memory layout (1,500 tiles, 250 words a bank,
 four distinct banks for every footprint on both maps), the partition area at

@@ -126,31 +126,35 @@ before ``stopped`` rises are refused without a sign.
 Keyframe interval
 -----------------
 
-The rig pose is updated to first order and its rotation is never
-re-orthonormalized, so it stretches a little with every frame tracked against
-one keyframe. Only the next keyframe switch, which loads the header pose,
-clears the stretch. Software that sends keyframes must keep the sum of the
-squared rotations of the frames tracked against one keyframe, in degrees a
-frame, below 5.6. This holds the stretch below 0.1%, which turns a ray by at
-most 0.057 degrees. Above about 1.7 degrees a frame the sum is stricter than
-needed, because the first iteration takes only part of a large step, and the
-measured interval in the table applies.
+The rig pose is composed to second order and its rotation is
+re-orthonormalized at every update, so the pose does not drift with the
+number of frames tracked against one keyframe. Software sends a new keyframe
+when the view has moved away from the current one, not after a number of
+frames. ``COUNT`` gives the valid pixels of the last iteration and falls as
+the keyframe's pixels leave the view.
+
+In the reference model at ``ITERATIONS`` = 4, with the rig swinging in front
+of one keyframe for 300 frames, the tracking error stays at its value of the
+first frames:
 
 .. list-table::
    :header-rows: 1
 
    * - Rotation a frame
-     - New keyframe at least every
+     - Worst tracking error, frames 1 to 48
+     - Worst tracking error, frames 253 to 300
+     - Largest ``|R^T R - I|``
    * - 0.59 degrees (testbench motion)
-     - 16 frames
-   * - 1.2 degrees
-     - 3 frames
-   * - 2.4 degrees (largest motion tracked in the model)
-     - 2 frames
+     - 0.026 degrees, 0.59 mm
+     - 0.026 degrees, 0.59 mm
+     - 1.6e-5
+   * - 2.37 degrees (largest motion tracked in the model)
+     - 0.040 degrees, 1.17 mm
+     - 0.040 degrees, 1.17 mm
+     - 1.5e-5
 
-A keyframe held longer is still tracked, but its error grows with the
-stretch (0.45 degrees after 300 frames at the testbench's motion). The
-figures come from the reference model at ``ITERATIONS`` = 4
+Release 1.0 composes to first order and needs a keyframe at least every 16
+frames at the testbench's motion and every 2 frames at 2.4 degrees a frame
 (``runs/rotation_drift.rst``).
 
 BIST

@@ -421,24 +421,91 @@ When all four gradients of an iteration have arrived the top computes:
            = sat(S_k >> -sh_k, 18)   otherwise
 
 ``delta_0..2`` is the translation ``v`` in s18.14 metres and ``delta_3..5``
-the rotation ``w`` in s18.16 radians. The inverse update is composed into the
-rig pose to first order, ``T <- T exp(-delta)``:
+the rotation ``w`` in s18.16 radians. The inverse update ``T <- T exp(-delta)``
+is composed into the rig pose to second order, and the rotation is
+re-orthonormalized in the same product:
 
 .. code-block:: text
 
-   W       = [[0, -w2, w1], [w2, 0, -w0], [-w1, w0, 0]]
-   R'[i][j] = sat(((R[i][j] << 16) - sum_k R[i][k] * W[k][j]) >> 16, 18)
-   t'[i]    = sat(((t[i] << 16) - sum_k R[i][k] * v[k]) >> 16, 18)
+   W        = [[0, -w2, w1], [w2, 0, -w0], [-w1, w0, 0]]
+   E[a][b]  = sat(((2^32 if a = b else 0) + 2^12
+                   - sum_i R[i][a] * R[i][b]) >> 13, 18)                  s18.20
+   N[k][j]  = sat(((E[k][j] << 13) + 2^12 + sum_m W[k][m] * W[m][j]
+                   - (W[k][j] << 17)) >> 13, 18)                          s18.20
+   u[k]     = sat(((v[k] << 17) + 2^12 - (w x v)[k]) >> 13, 18)           s18.18
+   R'[i][j] = sat(((R[i][j] << 20) + 2^19 + sum_k R[i][k] * N[k][j]) >> 20, 18)
+   t'[i]    = sat(((t[i] << 20) + 2^19 - sum_k R[i][k] * u[k]) >> 20, 18)
 
-The rotation is not re-orthonormalized. The first-order step stretches ``R``
-by about ``|w|^2 / 2`` across ``w`` each iteration, the floor of the shift adds
-up to about 3 x 2^-17, and a skew update removes neither. In the model at the
-testbench's motion (0.59 degrees and 5.1 mm a frame, ``ITERATIONS`` = 4) the
-scale error reaches 0.1% at frame 17 and 1.5% at frame 300 of one keyframe, and
-the tracking error grows from 0.02 to 0.45 degrees. At 2.4 degrees a frame it
-reaches 0.1% at frame 3 (``runs/rotation_drift.rst``). A keyframe must
-therefore be sent before the sum of the squared frame rotations, in degrees,
-reaches 5.6 (``doc/integration.rst``).
+``E = (I - R^T R) / 2`` is taken from the rig pose before the update, and
+``R (I + E)`` is ``R`` re-orthonormalized to first order in its departure
+from a rotation. ``N = E - W + W^2 / 2`` adds that correction to the rotation
+step ``exp(-W)`` to second order, and ``u = v - (w x v) / 2`` is the
+translation step to second order. The cross term ``E W`` is left out. The
+constant added before each shift rounds the result to nearest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Format
+     - Saturates at
+   * - ``E``, symmetric
+     - s18.20
+     - 0.125, a departure ``|R^T R - I|`` of 0.25
+   * - ``N``
+     - s18.20
+     - 0.125, a rotation step of about 7.2 degrees in one component
+   * - ``u``
+     - s18.18 metres
+     - 0.5 m, a translation step of 0.5 m
+   * - ``R'``, ``t'``
+     - s18.16, s18.14 metres
+     - as the rig pose
+
+The limits of ``N`` and ``u`` lie far beyond the largest motion that the
+tracker follows, 2.4 degrees and 20 mm a frame in the model. A larger step is
+clamped, not wrapped.
+
+For a rotation step of ``theta`` radians in one iteration, the truncation
+departs from ``exp(-delta)`` by at most ``theta^3 / 6`` in the rotation and
+``theta^2 |v| / 6`` in the translation, and adds at most ``theta^4 / 4`` to
+any element of ``R'^T R' - I``. Rounding puts each element of ``R'`` within
+``2^-17 + 4 x 2^-21`` of the exact product, which adds at most 3.3e-5, and
+leaving out ``E W`` adds at most ``theta`` times the departure before the
+update. The next update's ``E`` removes the departure to second order, so
+``max |R^T R - I|`` settles below 3.5e-5 plus ``theta^4 / 4`` for steps up to
+0.05 rad and does not grow with the frames tracked. The pose port shows
+``R >> 2``, which lowers each element by up to 3 x 2^-16 and so adds up to
+``2 sqrt(3) x 3 x 2^-16``, 1.586e-4, to ``max |R^T R - I|``. A rotation
+within 1e-4 of orthonormal inside therefore reads within 2.586e-4 at the
+port.
+
+In the model at ``ITERATIONS`` = 4, 300 frames against one keyframe at 0.59
+and at 2.37 degrees a frame keep ``max |R^T R - I|`` at or below 1.6e-5, and
+the tracking error of frames 253 to 300 equals that of frames 1 to 48
+(``runs/rotation_drift.rst``). The composition therefore sets no limit on how
+long a keyframe is held. A new keyframe is needed only when the view has
+moved away from it (``doc/integration.rst``).
+
+The composition runs on the eight multiply-accumulate units. ``E`` is
+computed on units 0 to 5 in update steps 0 to 2, while the gradients are
+summed, and registered at step 5. The aligner gives the deltas in the order
+``w1, w2, w0, v2, v1, v0`` at steps 16 to 21. Each element of ``2N`` and
+``2u`` is a pair of products on one unit in two consecutive steps between 17
+and 22, started from ``2E`` or ``2v`` with its rounding constant, and is
+registered three steps after its second product. The three row tasks of the
+composition follow at steps 25 to 30, ``R`` and ``t`` with their rounding
+constants entering at the first step of each row. Rows 0 and 1 of the rig
+pose are written at step 30 and row 2 at step 33, and the warp derivation
+starts at step 31. The update therefore takes 5 cycles more than a
+first-order one, and the workload run measures ``update_cycles`` 53 and
+``iteration_cycles`` 634.
+
+Release 1.0 composes to first order, ``R' = sat(((R << 16) - R W) >> 16, 18)``
+and ``t' = sat(((t << 16) - R v) >> 16, 18)``, rounded toward minus infinity
+and never re-orthonormalized, with its warp derivation at step 26. Its
+rotation stretches with every frame tracked against one keyframe, so it needs
+the keyframe interval that ``runs/rotation_drift.rst`` derives.
 
 The iteration's cost and count (the sums over the four partitions) are kept
 for the status registers.
@@ -473,10 +540,11 @@ events as ``doc/interface.rst`` describes, and prints each as
 
 An iteration at one lane takes 512 sampling cycles plus the lane's latency
 (24 cycles from row read to accumulated sample), the uplink (7 beats and
-two register stages), the update (about 45 cycles to the first warp) and the
-downlink of one warp message and start command (4 beats), about 597 cycles
-for ``u_cam0``. The other cameras start up to 30 cycles later, and the update
-waits for the last of them, so the interval is about 625 cycles.
+two register stages), the update (about 45 cycles to the first warp, 50 in
+release 1.1) and the downlink of one warp message and start command (4
+beats), about 597 cycles for ``u_cam0``. The other cameras start up to 30
+cycles later, and the update waits for the last of them, so the interval is
+about 625 cycles (630 in release 1.1).
 
 From the warped coordinate to the registered sample a lane takes 5 cycles
 without conflicts, within the 6 allowed: tile and bank address, grant and

@@ -1,5 +1,7 @@
 import argparse
 import ast
+import concurrent.futures
+import csv
 import math
 import sys
 import time
@@ -13,8 +15,15 @@ from model import trk_model as tm
 ITERATIONS = 4
 FRAMES = 300
 REPORT_FRAMES = (1, 10, 30, 100, 300)
+SPEEDS = (1, 4)
 SCALE_BOUND = 1e-3
 ANGLE_BOUND = 0.1
+
+# targets of release 1.1: orthogonality at every frame, and no growth of the tracking error
+# between the first and the last 48 frames (one swing period at the bench's speed)
+GRAM_BOUND = 1e-4
+WINDOW = 48
+GROWTH_BOUND = 2.0
 
 # rig motion of one pool frame of the bench, in degrees and metres
 BENCH_STEP = dict(yaw=0.5, pitch=-0.3, roll=0.1, translation=(0.004, -0.001, 0.003))
@@ -212,80 +221,170 @@ def frames_to_bound(rows, key, bound):
     return end["frame"] + (bound - end[key]) / slope, True
 
 
+# one closed-loop run of a release and its targets
+
+def measure(release, speed, frames, iterations):
+    """Closed-loop run and open-loop replay of one release at a multiple of the bench's speed."""
+    positions = path(frames, speed)
+    with tm.release(release):
+        run = track(positions, iterations)
+        rows = replay(run["header"], run["deltas"], run["poses"])
+    for row, (angle, distance) in zip(rows, run["errors"]):
+        row.update(track_angle=angle, track_mm=distance)
+    degrees, millimetres = frame_motion(positions)
+    return dict(release=release, speed=speed, degrees=degrees, millimetres=millimetres, rows=rows,
+                fewest=min(run["counts"]))
+
+
+def misses(result):
+    """Targets of release 1.1 that a run misses, as sentences."""
+    rows = result["rows"]
+    found = []
+    worst = max(rows, key=lambda row: row["gram"])
+    if worst["gram"] > GRAM_BOUND:
+        found.append(f"max |R^T R - I| is {worst['gram']:.2e} at frame {worst['frame']}, "
+                     f"above {GRAM_BOUND:.0e}")
+    if len(rows) < 2 * WINDOW:
+        found.append(f"{len(rows)} frames are too few to compare the first and last {WINDOW}")
+        return found
+    for key, name, unit in (("track_angle", "rotation", "deg"), ("track_mm", "translation", "mm")):
+        early = max(row[key] for row in rows[:WINDOW])
+        late = max(row[key] for row in rows[-WINDOW:])
+        if late > GROWTH_BOUND * early:
+            found.append(f"worst {name} tracking error over frames {rows[-WINDOW]['frame']} to "
+                         f"{rows[-1]['frame']} is {late:.3f} {unit}, above {GROWTH_BOUND:g} times "
+                         f"{early:.3f} {unit} over frames 1 to {WINDOW}")
+    return found
+
+
 # report
 
-def table(name, rows, run):
-    wanted = [row for row in rows if row["frame"] in REPORT_FRAMES]
-    print(f"\n{name}")
-    print(f"{'frame':>5} {'|RtR-I|':>9} {'scale':>9} {'det-1':>10} {'rot deg':>8} "
-          f"{'t mm':>7} {'t share':>8} {'1st scale':>9} {'rnd scale':>9} {'1st deg':>8} "
-          f"{'rnd deg':>8} {'track deg':>9} {'track mm':>8}")
-    for row in wanted:
-        angle, distance = run["errors"][row["frame"] - 1]
-        print(f"{row['frame']:5d} {row['gram']:9.2e} {row['scale']:9.2e} {row['det'] - 1:10.2e} "
-              f"{row['angle']:8.4f} {row['millimetres']:7.3f} {row['share']:8.1e} "
-              f"{row['first_scale']:9.2e} {row['rounding_scale']:9.2e} {row['first_angle']:8.5f} "
-              f"{row['rounding_angle']:8.4f} {angle:9.4f} {distance:8.3f}")
+def summary(result):
+    rows = result["rows"]
+    worst = max(rows, key=lambda row: row["gram"])
+    early = rows[:WINDOW]
+    late = rows[-WINDOW:]
+    return (f"release {result['release']}, {result['speed']} x bench: max |R^T R - I| "
+            f"{worst['gram']:.2e} (frame {worst['frame']}), worst tracking error frames 1 to "
+            f"{early[-1]['frame']} {max(row['track_angle'] for row in early):.4f} deg "
+            f"{max(row['track_mm'] for row in early):.3f} mm, frames {late[0]['frame']} to "
+            f"{late[-1]['frame']} {max(row['track_angle'] for row in late):.4f} deg "
+            f"{max(row['track_mm'] for row in late):.3f} mm, fewest valid pixels "
+            f"{result['fewest']}")
+
+
+def table(speed, results):
+    """Figures of every release at one speed, side by side at the report frames."""
+    first = results[0]
+    print(f"\n{speed} x bench: {first['degrees']:.3f} deg and {first['millimetres']:.2f} mm a "
+          f"frame, {len(first['rows'])} frames")
+    header = f"{'frame':>5}"
+    for result in results:
+        name = result["release"]
+        header += (f" | {name + ' |RtR-I|':>12} {'rot deg':>7} {'t mm':>7} {'track deg':>9} "
+                   f"{'track mm':>8}")
+    print(header)
+    for frame in REPORT_FRAMES:
+        if frame > len(first["rows"]):
+            continue
+        line = f"{frame:5d}"
+        for result in results:
+            row = result["rows"][frame - 1]
+            line += (f" | {row['gram']:12.2e} {row['angle']:7.4f} {row['millimetres']:7.2f} "
+                     f"{row['track_angle']:9.4f} {row['track_mm']:8.3f}")
+        print(line)
+
+
+def write_table(path_name, results):
+    """Every frame of every run as CSV."""
+    keys = ("gram", "scale", "det", "angle", "millimetres", "track_angle", "track_mm")
+    with open(path_name, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(("release", "speed", "frame") + keys)
+        for result in results:
+            for row in result["rows"]:
+                writer.writerow([result["release"], result["speed"], row["frame"]]
+                                + [f"{row[key]:.6g}" for key in keys])
+
+
+def control(arguments):
+    """Release 1.0 with the rotation replaced by its nearest rotation after each frame."""
+    run = track(path(arguments.frames, arguments.speed[0]), arguments.iterations, True)
+    print(f"{arguments.speed[0]} x bench, rotation renormalized after each frame")
+    print(f"{'frame':>5} {'track deg':>9} {'track mm':>8}")
+    for frame in REPORT_FRAMES:
+        if frame <= arguments.frames:
+            angle, distance = run["errors"][frame - 1]
+            print(f"{frame:5d} {angle:9.4f} {distance:8.3f}")
+    return 0
+
+
+def sweep(releases):
+    for name in releases:
+        with tm.release(name):
+            speed, results = largest_speed()
+        print(f"release {name}, sweep over {SWEEP_FRAMES} frames, worst tracking error:")
+        for multiple, worst, distance, count in results:
+            print(f"  {multiple} x bench: {worst:.3f} deg {distance:.2f} mm, "
+                  f"fewest valid pixels {count}")
+        print(f"  largest speed tracked within {ANGLE_BOUND} deg: {speed} x bench")
+    return 0
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.drift")
+    parser.add_argument("--release", choices=tm.RELEASES,
+                        help="run this release alone and hold it to the targets, else run both "
+                             "and hold release 1.1 to them")
+    parser.add_argument("--speed", type=int, action="append",
+                        help="multiple of the bench's speed, repeatable (default 1 and 4)")
     parser.add_argument("--frames", type=int, default=FRAMES)
     parser.add_argument("--iterations", type=int, default=ITERATIONS)
-    parser.add_argument("--speed", type=int, help="skip the sweep and run this multiple only")
+    parser.add_argument("--jobs", type=int, default=4, help="runs side by side")
+    parser.add_argument("--table", help="CSV file for the figures of every frame")
+    parser.add_argument("--sweep", action="store_true",
+                        help="only the speed sweep, which finds the largest motion tracked")
     parser.add_argument("--renormalize", action="store_true",
-                        help="with --speed, track with the rotation renormalized after each frame")
+                        help="control run of release 1.0 at one --speed, the rotation "
+                             "renormalized after each frame")
     arguments = parser.parse_args(argv)
     began = time.time()
+    releases = [arguments.release] if arguments.release else list(tm.RELEASES)
+    held = arguments.release or "1.1"
 
     if arguments.renormalize:
-        if arguments.speed is None:
-            parser.error("--renormalize needs --speed")
-        run = track(path(arguments.frames, arguments.speed), arguments.iterations, True)
-        print(f"{arguments.speed} x bench, rotation renormalized after each frame")
-        print(f"{'frame':>5} {'track deg':>9} {'track mm':>8}")
-        for frame in REPORT_FRAMES:
-            if frame <= arguments.frames:
-                angle, distance = run["errors"][frame - 1]
-                print(f"{frame:5d} {angle:9.4f} {distance:8.3f}")
-        return 0
+        if not arguments.speed or len(arguments.speed) != 1:
+            parser.error("--renormalize needs one --speed")
+        return control(arguments)
+    if arguments.sweep:
+        return sweep(releases)
 
-    if arguments.speed is None:
-        speed, results = largest_speed()
-        print(f"sweep over {SWEEP_FRAMES} frames, worst tracking error against the scene:")
-        for multiple, worst, distance, count in results:
-            print(f"  {multiple} x bench: {worst:.3f} deg {distance:.2f} mm, "
-                  f"fewest valid pixels {count}")
-        if speed is None:
-            raise RuntimeError("the model does not track even the bench's motion")
-        speeds = [1] if speed == 1 else [1, speed]
-    else:
-        speeds = [arguments.speed]
+    speeds = arguments.speed or list(SPEEDS)
+    jobs = [(name, speed) for speed in speeds for name in releases]
+    with concurrent.futures.ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = [pool.submit(measure, name, speed, arguments.frames, arguments.iterations)
+                   for name, speed in jobs]
+        results = [future.result() for future in futures]
 
+    for speed in speeds:
+        table(speed, [result for result in results if result["speed"] == speed])
+    print()
     failed = False
-    for multiple in speeds:
-        positions = path(arguments.frames, multiple)
-        degrees, millimetres = frame_motion(positions)
-        run = track(positions, arguments.iterations)
-        rows = replay(run["header"], run["deltas"], run["poses"])
-        table(f"{multiple} x bench: {degrees:.3f} deg and {millimetres:.2f} mm a frame, "
-              f"{arguments.iterations} iterations, {arguments.frames} frames", rows, run)
-        frame, extrapolated = frames_to_bound(rows, "scale", SCALE_BOUND)
-        how = "extrapolated" if extrapolated else "reached"
-        print(f"scale error reaches {SCALE_BOUND:.1%} at frame "
-              f"{'never' if frame is None else f'{frame:.0f}'} ({how})")
-        frame, extrapolated = frames_to_bound(rows, "angle", ANGLE_BOUND)
-        how = "extrapolated" if extrapolated else "reached"
-        print(f"rotation error reaches {ANGLE_BOUND} deg at frame "
-              f"{'never' if frame is None else f'{frame:.0f}'} ({how})")
-        crossing = next((number for number, (angle, _) in enumerate(run["errors"], start=1)
-                         if angle >= ANGLE_BOUND), None)
-        print(f"tracking error against the scene reaches {ANGLE_BOUND} deg at frame "
-              f"{'never' if crossing is None else crossing}")
-        if any(not numpy.isfinite(row["scale"]) for row in rows):
-            failed = True
-
+    for result in results:
+        print(summary(result))
+        if result["release"] != held:
+            continue
+        found = misses(result)
+        for sentence in found:
+            print(f"  MISS: {sentence}")
+        if not found:
+            print("  targets met")
+        failed = failed or bool(found)
+    if arguments.table:
+        write_table(arguments.table, results)
     print(f"\nran in {time.time() - began:.0f} s")
+    if failed:
+        print(f"release {held} misses its drift targets")
     return 1 if failed else 0
 
 

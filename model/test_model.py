@@ -117,6 +117,19 @@ class KnownAnswers(unittest.TestCase):
         self.assertEqual(new_translation, [-16384, 0, 0])
         self.assertEqual(new_rotation, [[65536, 65536, 0], [-65536, 65536, 0], [0, 0, 65536]])
 
+    def test_second_order_compose(self):
+        rotation = [[65536 if i == j else 0 for j in range(3)] for i in range(3)]
+        with tm.release("1.1"):
+            new_rotation, new_translation = tm.compose(rotation, [0, 0, 0],
+                                                       [4096, 0, 0, 0, 0, 6554])
+        self.assertEqual(new_rotation, [[65208, 6554, 0], [-6554, 65208, 0], [0, 0, 65536]])
+        self.assertEqual(new_translation, [-4096, 205, 0])
+        self.assertEqual(tm.RELEASE, "1.0")
+        stretched = [[65600, 0, 0], [0, 65536, 0], [0, 0, 65536]]
+        self.assertEqual(tm.stretch(stretched)[0][0], -1024)
+        with tm.release("1.1"):
+            self.assertEqual(tm.compose(stretched, [7, 8, 9], [0] * 6)[0][0][0], 65536)
+
     def test_formats(self):
         record = tm.Record(level=1, x=200, y=100, rho=40000, ref=200, gx=-5, gy=262143)
         self.assertEqual(tm.Record.unpack(record.pack()), record)
@@ -360,6 +373,27 @@ class Plausibility(unittest.TestCase):
             drift.replay(run["header"], run["deltas"], run["poses"])
 
 
+    def test_second_order_drift(self):
+        with tm.release("1.1"):
+            run = drift.track(drift.path(3, 4))
+            rows = drift.replay(run["header"], run["deltas"], run["poses"])
+        self.assertLess(max(row["gram"] for row in rows), drift.GRAM_BOUND / 4)
+        self.assertEqual(tm.RELEASE, "1.0")
+
+    def test_drift_targets_fail_on_growth(self):
+        def rows(grams, angles):
+            return [dict(frame=index + 1, gram=gram, track_angle=angle, track_mm=1.0)
+                    for index, (gram, angle) in enumerate(zip(grams, angles))]
+        steady = dict(rows=rows([1e-5] * 300, [0.02] * 300))
+        self.assertEqual(drift.misses(steady), [])
+        stretched = dict(rows=rows([1e-5] * 299 + [2e-4], [0.02] * 300))
+        self.assertEqual(len(drift.misses(stretched)), 1)
+        growing = dict(rows=rows([1e-5] * 300, [0.02] * 250 + [0.05] * 50))
+        self.assertEqual(len(drift.misses(growing)), 1)
+        short = dict(rows=rows([1e-5] * 60, [0.02] * 60))
+        self.assertEqual(len(drift.misses(short)), 1)
+
+
 class GeneratedCases(unittest.TestCase):
 
     def test_cases_match_generator(self):
@@ -368,11 +402,33 @@ class GeneratedCases(unittest.TestCase):
                         "tests/cases has not been generated")
         with tempfile.TemporaryDirectory() as folder:
             gen_cases.main(["--out", folder, "--quiet"])
+            self.assertEqual(tm.RELEASE, "1.0")
             for path, _, names in os.walk(folder):
                 relative = os.path.relpath(path, folder)
                 mismatch = filecmp.cmpfiles(path, os.path.join(committed, relative), names,
                                             shallow=False)
                 self.assertEqual(mismatch[1:], ([], []), relative)
+
+
+class Releases(unittest.TestCase):
+
+    def test_release_cases_need_a_folder(self):
+        with self.assertRaises(SystemExit):
+            gen_cases.main(["--release", "1.1", "--quiet"])
+        with tm.release("1.1"), self.assertRaises(SystemExit):
+            gen_cases.main(["--quiet"])
+        self.assertEqual(tm.RELEASE, "1.0")
+
+    def test_unknown_release(self):
+        with self.assertRaises(ValueError):
+            with tm.release("2.0"):
+                pass
+        tm.RELEASE = "0.9"
+        try:
+            with self.assertRaises(ValueError):
+                tm.compose([[65536, 0, 0], [0, 65536, 0], [0, 0, 65536]], [0, 0, 0], [0] * 6)
+        finally:
+            tm.RELEASE = "1.0"
 
 
 def main():

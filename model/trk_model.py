@@ -1,4 +1,5 @@
 import argparse
+import contextlib
 import sys
 from dataclasses import dataclass
 from fractions import Fraction
@@ -16,6 +17,24 @@ GRADIENT_BITS = 42
 COST_BITS = 48
 DELTA_FRACTION = (14, 14, 14, 16, 16, 16)
 EXPONENT_LIMIT = 512
+
+# "1.0" composes to first order, "1.1" to second order with the rotation re-orthonormalized
+RELEASE = "1.0"
+RELEASES = ("1.0", "1.1")
+
+
+@contextlib.contextmanager
+def release(name):
+    """Compose as the named release inside the block, and restore the setting after it."""
+    global RELEASE
+    if name not in RELEASES:
+        raise ValueError(f"unknown release {name!r}")
+    previous = RELEASE
+    RELEASE = name
+    try:
+        yield
+    finally:
+        RELEASE = previous
 
 
 # integer helpers
@@ -549,13 +568,57 @@ def update(gradients, mantissas, exponents, jac_shift):
 
 
 def compose(rotation, translation, delta):
-    """Rig pose after composing the inverse update, T exp(-delta), to first order."""
+    """Rig pose after composing the inverse update, T exp(-delta), by the composition of RELEASE."""
+    if RELEASE == "1.1":
+        return compose_second_order(rotation, translation, delta)
+    if RELEASE != "1.0":
+        raise ValueError(f"unknown release {RELEASE!r}")
+    return compose_first_order(rotation, translation, delta)
+
+
+def compose_first_order(rotation, translation, delta):
+    """Release 1.0: first order, rounded toward minus infinity, no re-orthonormalization."""
     v, w = delta[0:3], delta[3:6]
     skew = cross_matrix(w)
     new_rotation = [[sat(((rotation[i][j] << 16) - sum(rotation[i][k] * skew[k][j] for k in range(3)))
                          >> 16, 18) for j in range(3)] for i in range(3)]
     new_translation = [sat(((translation[i] << 16) - sum(rotation[i][k] * v[k] for k in range(3)))
                            >> 16, 18) for i in range(3)]
+    return new_rotation, new_translation
+
+
+def stretch(rotation):
+    """E = (I - R^T R) / 2 in s18.20, rounded to nearest."""
+    return [[sat(((1 << 32 if a == b else 0) + (1 << 12)
+                  - sum(rotation[i][a] * rotation[i][b] for i in range(3))) >> 13, 18)
+             for b in range(3)] for a in range(3)]
+
+
+def step_matrix(correction, w):
+    """N = E - W + W^2 / 2 in s18.20, rounded to nearest."""
+    skew = cross_matrix(w)
+    return [[sat(((correction[k][j] << 13) + (1 << 12) + sum(skew[k][m] * skew[m][j] for m in range(3))
+                  - (skew[k][j] << 17)) >> 13, 18) for j in range(3)] for k in range(3)]
+
+
+def translation_step(v, w):
+    """u = v - (w x v) / 2 in s18.18, rounded to nearest."""
+    cross = [w[1] * v[2] - w[2] * v[1], w[2] * v[0] - w[0] * v[2], w[0] * v[1] - w[1] * v[0]]
+    return [sat(((v[k] << 17) + (1 << 12) - cross[k]) >> 13, 18) for k in range(3)]
+
+
+def compose_second_order(rotation, translation, delta):
+    """Release 1.1: R' = R (I + N) and t' = t - R u, rounded to nearest."""
+    v, w = delta[0:3], delta[3:6]
+    correction = stretch(rotation)
+    matrix = step_matrix(correction, w)
+    u = translation_step(v, w)
+    new_rotation = [[sat(((rotation[i][j] << 20) + (1 << 19)
+                          + sum(rotation[i][k] * matrix[k][j] for k in range(3))) >> 20, 18)
+                     for j in range(3)] for i in range(3)]
+    new_translation = [sat(((translation[i] << 20) + (1 << 19)
+                            - sum(rotation[i][k] * u[k] for k in range(3))) >> 20, 18)
+                       for i in range(3)]
     return new_rotation, new_translation
 
 

@@ -1,46 +1,246 @@
 Rotation drift of the pose update
 =================================
 
-The update composes ``T exp(-delta)`` into the rig pose to first order and
-never re-orthonormalizes the rotation. The specification claimed that the
-scale grows by about ``|w|^2`` an iteration and stays below 0.1% over a
-keyframe. The model shows that it does not, so the drift is a known weakness
-of the design, and software must bound it by sending keyframes often enough.
+Release 1.0 composes each update ``T exp(-delta)`` into the rig pose to first
+order, rounds by the floor of the shift and never re-orthonormalizes the
+rotation. The model shows that ``R`` then stretches with every frame tracked
+against one keyframe, by 1.5% after 300 frames at the testbench's motion, and
+that the tracking error grows with the stretch. Release 1.0 therefore needs a
+keyframe rule.
+
+Release 1.1 composes to second order and re-orthonormalizes ``R`` in the same
+product, ``R (I + E - W + W^2 / 2)`` with ``E = (I - R^T R) / 2`` and
+``t - R (v - w x v / 2)``, every result rounded to nearest (``doc/spec.rst``,
+Update). Its targets are ``max |R^T R - I|`` at most 1e-4 at every frame, and
+a worst tracking error over frames 253 to 300 at most twice the worst over
+frames 1 to 48, in rotation and in translation. Both are met at the
+testbench's motion and at four times it.
 
 Method
 ------
 
 .. code-block:: text
 
-   python3 -m model.drift                          # sweep, then 1x and 4x, 300 frames (about 2 minutes)
-   python3 -m model.drift --speed 1 --renormalize  # control run, rotation renormalized each frame
-   python3 -m model.drift --speed 0 --frames 60    # head at rest
+   python3 -m model.drift                          # both releases, 1x and 4x, 300 frames (68 s, 4 jobs)
+   python3 -m model.drift --release 1.0            # release 1.0 held to the targets, exits 1
+   python3 -m model.drift --sweep                  # largest motion tracked, both releases
+   python3 -m model.drift --speed 1 --renormalize  # release 1.0 control run
 
 The script tracks 300 rendered frames of the synthetic scene against one
 keyframe at the identity (512 records a camera, ``ITERATIONS`` = 4 as in the
-workload run, the other registers as in the test cases). The deltas are the
-ones that the model's own update produced in that closed loop. The rig moves
-by the testbench's pool step a frame (0.5 degrees of yaw, -0.3 of pitch, 0.1
-of roll and (4, -1, 3) mm) and swings back and forth within 12 steps of the
-keyframe, so that the keyframe stays in view for any number of frames. Every
-frame has the same speed, and turning back changes neither the first-order
-term nor the rounding, which do not depend on the sign of ``w``.
+workload run, the other registers as in the test cases). The rig moves by the
+testbench's pool step a frame (0.5 degrees of yaw, -0.3 of pitch, 0.1 of roll
+and (4, -1, 3) mm) or four times it, and swings back and forth within 12 steps
+of the keyframe, so that the keyframe stays in view for any number of frames.
 
-The deltas are then composed three ways from the header pose: with the
-model's ``compose`` (checked equal to the tracker's pose at every frame), with
-the same first-order formula in floating point, and exactly with the SE(3)
-exponential (Rodrigues for the rotation). The difference between the first
-two is the rounding part, and between the last two the first-order part. The
-rotation error is the angle from the exact rotation to the nearest rotation
-of ``R``. Scale is the largest ``|singular value - 1|`` of ``R``. The tracking
-error is the output pose against the scene's true pose, which is what the
-drift costs in closed loop.
+Each release runs its own closed loop. Its deltas are then composed again
+from the header pose with the release's ``compose`` (checked equal to the
+tracker's pose at every frame) and exactly with the SE(3) exponential. The
+open-loop rotation error is the angle from the exact rotation to the nearest
+rotation of ``R``, and the open-loop translation error the distance between
+the two translations. The tracking error is the output pose against the
+scene's true pose, which is what the drift costs in closed loop. The script
+exits non-zero when the release held to the targets misses one, or when the
+run has fewer than 96 frames and the two windows cannot be compared.
 
-Neither the requirements nor the specification give a head rate or a frame
-rate. The update saturates at 2 rad and 8 m per component and iteration,
-where a first-order step is meaningless, so the largest motion is bounded by
-the tracker's convergence instead. Over an 8-frame sweep the model tracks
-4 times the testbench's step within 0.1 degree and fails at 6 times:
+The release 1.0 tables under Release 1.0 were made at release 1.0 (commit
+``a2141d5``) by that release's ``python3 -m model.drift``. Today's script
+prints the same figures for release 1.0 in the columns that both have.
+
+Results
+-------
+
+From ``python3 -m model.drift``. Testbench motion, 0.592 degrees and 5.11 mm a
+frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - ``max |R^T R - I|``, 1.0
+     - ``max |R^T R - I|``, 1.1
+     - Open-loop rotation (degrees), 1.0
+     - Open-loop rotation (degrees), 1.1
+     - Open-loop translation (mm), 1.0
+     - Open-loop translation (mm), 1.1
+     - Tracking error (degrees, mm), 1.0
+     - Tracking error (degrees, mm), 1.1
+   * - 1
+     - 8.5e-5
+     - 1.3e-5
+     - 0.0010
+     - 0.0001
+     - 0.10
+     - 0.03
+     - 0.0214, 0.315
+     - 0.0231, 0.315
+   * - 10
+     - 7.9e-4
+     - 1.0e-5
+     - 0.0085
+     - 0.0010
+     - 1.93
+     - 0.14
+     - 0.0197, 0.847
+     - 0.0221, 0.526
+   * - 30
+     - 2.1e-3
+     - 1.2e-5
+     - 0.0078
+     - 0.0018
+     - 5.79
+     - 0.15
+     - 0.0495, 1.457
+     - 0.0250, 0.397
+   * - 100
+     - 7.4e-3
+     - 9.1e-6
+     - 0.0115
+     - 0.0039
+     - 20.11
+     - 0.32
+     - 0.1423, 4.654
+     - 0.0225, 0.594
+   * - 300
+     - 2.3e-2
+     - 1.4e-5
+     - 0.0109
+     - 0.0133
+     - 63.03
+     - 1.07
+     - 0.4497, 14.052
+     - 0.0260, 0.337
+
+Four times the testbench's motion, 2.366 degrees and 20.43 mm a frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - ``max |R^T R - I|``, 1.0
+     - ``max |R^T R - I|``, 1.1
+     - Open-loop rotation (degrees), 1.0
+     - Open-loop rotation (degrees), 1.1
+     - Open-loop translation (mm), 1.0
+     - Open-loop translation (mm), 1.1
+     - Tracking error (degrees, mm), 1.0
+     - Tracking error (degrees, mm), 1.1
+   * - 1
+     - 7.1e-4
+     - 7.9e-6
+     - 0.0007
+     - 0.0003
+     - 0.20
+     - 0.06
+     - 0.0229, 0.598
+     - 0.0211, 0.358
+   * - 10
+     - 6.9e-3
+     - 1.2e-5
+     - 0.0022
+     - 0.0021
+     - 2.81
+     - 0.11
+     - 0.0387, 0.919
+     - 0.0213, 0.310
+   * - 30
+     - 2.0e-2
+     - 1.8e-7
+     - 0.0022
+     - 0.0049
+     - 8.10
+     - 0.45
+     - 0.1174, 2.652
+     - 0.0249, 0.488
+   * - 100
+     - 6.7e-2
+     - 1.0e-5
+     - 0.0129
+     - 0.0169
+     - 25.07
+     - 1.42
+     - 0.4094, 7.106
+     - 0.0135, 0.894
+   * - 300
+     - 2.1e-1
+     - 1.5e-5
+     - 0.0307
+     - 0.0520
+     - 76.78
+     - 4.31
+     - 1.2235, 19.594
+     - 0.0180, 0.244
+
+Against the targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 1.0 at 1x
+     - 1.0 at 4x
+     - 1.1 at 1x
+     - 1.1 at 4x
+   * - ``max |R^T R - I|`` over 300 frames, at most 1e-4
+     - 2.3e-2
+     - 2.1e-1
+     - 1.6e-5 (frame 33)
+     - 1.5e-5 (frame 12)
+   * - worst rotation tracking error, frames 253 to 300 against frames 1 to
+       48, at most twice
+     - 0.450 against 0.069 degrees
+     - 1.293 against 0.186 degrees
+     - 0.026 against 0.026 degrees
+     - 0.040 against 0.040 degrees
+   * - worst translation tracking error, the same windows
+     - 14.18 against 2.30 mm
+     - 21.86 against 4.14 mm
+     - 0.59 against 0.59 mm
+     - 1.17 against 1.17 mm
+
+``python3 -m model.drift --release 1.0`` holds release 1.0 to the same
+targets and exits 1:
+
+.. code-block:: text
+
+   release 1.0, 1 x bench: max |R^T R - I| 2.31e-2 (frame 300), worst tracking error frames 1 to 48 0.0685 deg 2.303 mm, frames 253 to 300 0.4497 deg 14.181 mm, fewest valid pixels 1864
+     MISS: max |R^T R - I| is 2.31e-2 at frame 300, above 1e-4
+     MISS: worst rotation tracking error over frames 253 to 300 is 0.450 deg, above 2 times 0.069 deg over frames 1 to 48
+     MISS: worst translation tracking error over frames 253 to 300 is 14.181 mm, above 2 times 2.303 mm over frames 1 to 48
+   ...
+   release 1.0 misses its drift targets
+
+With release 1.1 the departure from a rotation stays at the rounding of
+``R``, 1.6e-5 at most, below the specification's bound of 3.5e-5. The closed
+loop settles into the period of the swing, and the tracking error of the last
+48 frames repeats that of the first 48 exactly at both speeds. Rounding to
+nearest takes out the floor's bias, and the second-order translation step the
+``w x v / 2`` part, so the open-loop translation error after 300 frames falls
+from 63.0 to 1.07 mm at the testbench's motion and from 76.8 to 4.31 mm at
+four times it.
+
+The open-loop rotation error of release 1.1 still grows slowly, to 0.013
+degrees at the testbench's motion and 0.052 degrees at four times it after
+300 frames, against 0.011 and 0.031 degrees in release 1.0. The swing repeats
+every 48 frames (12 at four times the speed), so the pose and the rounding of
+each element of ``R`` repeat as well, and the small skew part of that rounding
+adds up on every swing instead of averaging out. The same deltas composed to
+second order in floating point stay within 0.0002 and 0.0008 degrees, so the
+growth is rounding and not truncation. The tracker sees this error in the
+image and removes it, as the tracking columns show. With camera noise the
+rounding would not repeat from swing to swing.
+
+The sweep over 8 frames tracks four times the testbench's motion within 0.1
+degree in both releases (0.038 degrees and 1.17 mm in release 1.1) and fails
+at six times (0.138 degrees and 5.41 mm), so the largest motion tracked is
+unchanged.
+
+Release 1.0
+-----------
+
+These tables and figures come from release 1.0's script (made by
+``python3 -m model.drift`` at commit ``a2141d5``), whose sweep found the same
+largest motion:
 
 .. list-table::
    :header-rows: 1
@@ -63,9 +263,6 @@ the tracker's convergence instead. Over an 8-frame sweep the model tracks
    * - 6x
      - 0.147 degrees, 5.56 mm
      - 1,895
-
-Results
--------
 
 Testbench motion, 0.592 degrees and 5.11 mm a frame:
 
@@ -187,60 +384,49 @@ Largest tracked motion, 2.366 degrees and 20.43 mm a frame:
      - 2.6e-2
      - 1.224, 19.6
 
-The scale error grows linearly with the frames tracked, by about 5e-5 a frame
-at the testbench's motion and 3.8e-4 at four times it. It crosses 0.1% at
-frame 17 and frame 3. The first-order part follows ``|w|^2 / 2`` an iteration
-(5.3e-5 for one frame's step of 0.0103 rad), half the claimed figure per
-iteration but without the claimed bound. The rounding part comes from the
-floor of the shift, about half an LSB (2^-17) on every element at every
-non-zero update, up to 3 x 2^-17 of scale a step. It lies in other directions
-than the first-order stretch, so the two parts do not simply add. A skew
-update cannot take a symmetric error out of ``R``, so the tracker never
-corrects either part.
-
-The rotation angle itself barely drifts (0.011 and 0.031 degrees at 300
-frames),
-and the open-loop translation error is mostly rounding as well (the floor of
-half an LSB of s18.14, 31 um a component and iteration). At 30 frames of the
-testbench's motion the first-order part of the translation error is 0.57 mm
-of the 5.79 mm. The tracker observes angle and translation in the image, so
-these open-loop errors are not what the output shows. The stretch is the
-error that stays, and the tracking error grows with it to 0.1 degrees at
-frame 69 at the testbench's motion and at frame 26 at four times it.
+Scale is the largest ``|singular value - 1|`` of ``R``. The first-order and
+rounding columns split the error by composing the same deltas to first order
+in floating point. The scale error grows linearly with the frames tracked,
+by about 5e-5 a frame at the testbench's motion and 3.8e-4 at four times it,
+and crosses 0.1% at frame 17 and frame 3. The first-order part follows
+``|w|^2 / 2`` an iteration (5.3e-5 for one frame's step of 0.0103 rad). The
+rounding part comes from the floor of the shift, about half an LSB (2^-17) on
+every element at every non-zero update. A skew update cannot take a
+symmetric error out of ``R``, so the tracker never corrects either part, and
+the tracking error reaches 0.1 degrees at frame 69 at the testbench's motion
+and at frame 26 at four times it.
 
 The control run with the same motion and the rotation replaced by its nearest
 rotation after each frame keeps the tracking error at 0.021, 0.020, 0.024,
-0.023 and 0.026 degrees at frames 1, 10, 30, 100 and 300, so the growth above
-is the drift and not the motion. With the head at rest the deltas reach zero
-after the first frames and the scale error stops at 1.9e-4.
+0.023 and 0.026 degrees at frames 1, 10, 30, 100 and 300, so the growth is the
+drift and not the motion. With the head at rest the deltas reach zero after
+the first frames and the scale error stops at 1.9e-4.
 
 Keyframe rule
 -------------
 
-The bound is 0.1% of scale. A stretch of ``e`` turns a ray by up to ``e`` rad,
-so 0.1% is 0.057 degrees, about three times the model's own tracking error at
-the testbench (0.02 degrees) and below 0.1 degrees. Past it the drift
-dominates the tracking error, as the tracking columns show.
+Release 1.1 needs no keyframe interval against drift. Held for 300 frames at
+up to 2.4 degrees a frame, one keyframe gives the same tracking error as in
+its first frames, so a new keyframe is sent when the view has moved away from
+the current one (``doc/integration.rst``, Keyframe interval).
 
-A keyframe must be sent at least every 16 frames at the testbench's motion and
-every 2 frames at 2.4 degrees a frame. Between these, the sum of the squared
-frame rotations since the keyframe, in degrees, must stay below 5.6
-(16 x 0.592^2). That rule holds the measured scale below 0.1% at both
-motions and is conservative at the larger one, where the first iteration
-takes only part of the step. The requirements give no frame rate, so the rule
-is stated in frames.
+Release 1.0 keeps its rule. Its stretch turns a ray by up to its own size, so
+the bound of 0.1% of scale is 0.057 degrees, about three times the model's
+tracking error at the testbench's motion. A keyframe must be sent at least
+every 16 frames at the testbench's motion and every 2 frames at 2.4 degrees a
+frame. Between these, the sum of the squared frame rotations since the
+keyframe, in degrees, must stay below 5.6 (16 x 0.592^2).
 
 Not measured
 ------------
 
-- Other ``ITERATIONS`` values. The rounding part grows with the number of
-  non-zero updates a frame, so 15 iterations can drift faster than 4.
-- Sensor noise. The rendered scene is noise free, so a head at rest gives zero
-  deltas. A real camera keeps the deltas a few LSB from zero, and each such
-  update still adds rounding.
+- Other ``ITERATIONS`` values. Release 1.1 rounds at every update but removes
+  the departure at the next one, so more iterations should not add up, but
+  only 4 were run.
+- Camera noise. The rendered scene is noise free.
 - Motions other than the testbench's direction scaled, or a keyframe pose
   other than the identity.
-- The RTL. The model is bit exact with it at the test cases, but the 300-frame
-  runs were not simulated.
-- A fix. Re-orthonormalizing ``R`` or rounding to nearest in ``compose`` would
-  change the RTL, which this run leaves as it is.
+- The RTL over 300 frames. The patched RTL matches the model bit for bit in
+  all 11 runs of the top testbench with release 1.1's cases and in the
+  arithmetic unit benches, which include saturated steps and 8 updates of a
+  few degrees, but the 300-frame runs were made in the model only.
