@@ -510,6 +510,44 @@ the keyframe interval that ``runs/rotation_drift.rst`` derives.
 The iteration's cost and count (the sums over the four partitions) are kept
 for the status registers.
 
+Orthogonality at the pose port
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The update holds the internal rotation ``R`` (s18.16) within 1e-4 of
+orthonormal, measured as the largest element of ``|R^T R - I|``. The pose
+port shows ``P = R >> 2`` in s16.14. The shift rounds toward minus infinity,
+so ``P = R - F`` with every element of ``F`` between 0 and
+``d = 3 x 2^-16``, and
+
+.. code-block:: text
+
+   P^T P - I = (R^T R - I) - (R^T F + F^T R) + F^T F
+
+A column of ``R`` has a length of at most ``sqrt(1 + 1e-4)``, so the sum of
+the magnitudes of its elements is at most ``sqrt(3 (1 + 1e-4))``. An element
+of ``R^T F + F^T R`` is therefore at most ``2 sqrt(3 (1 + 1e-4)) d``
+(1.586e-4), and an element of ``F^T F`` at most ``3 d^2`` (6.3e-9). The
+largest element of ``|P^T P - I|`` read from the port is bounded by
+
+.. code-block:: text
+
+   1e-4 + 1.586e-4 + 6.3e-9 = 2.586e-4
+
+which is 69,414 in units of ``2^-28``. Note that the floor alone can take an
+exact rotation to 1.586e-4 at the port, more than the internal error allowed.
+A header pose is shown unchanged until its first update. A rotation rounded to
+s16.14 reads at most ``2 sqrt(3) 2^-15 + 3 x 2^-30`` (1.06e-4) there, so
+headers built that way meet the bound as well.
+
+The testbench checks every pose that the port transfers. With the nine
+rotation fields ``P_ij`` taken as s16 integers it computes, exactly,
+
+.. code-block:: text
+
+   |sum_k P_ki P_kj - 2^28 (i = j)| <= 69414          for every i, j
+
+and fails the run at any pose that exceeds it.
+
 Cycle budget
 ------------
 
