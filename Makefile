@@ -80,18 +80,23 @@ signoff-seoul_trk: signoff-trk_cam $(ROUTED_RESULTS) views
 
 # hand-off views of both levels, from the routed databases and the last sign-off runs' IR results
 HANDOFF = build/handoff
-HANDOFF_VIEWS = $(foreach level,trk_cam seoul_trk,$(FLOW_BUILD)/$(level)/views/$(level).lef \
-	$(foreach corner,slow typical fast,$(FLOW_BUILD)/$(level)/views/$(level)_$(corner).lib))
+handoff_views = $(FLOW_BUILD)/trk_cam/views/trk_cam.lef $(foreach corner,slow typical fast,$(FLOW_BUILD)/trk_cam/views/trk_cam_$(corner).lib) \
+	$(1)/views/seoul_trk.lef $(foreach corner,slow typical fast,$(1)/views/seoul_trk_$(corner).lib)
 
-handoff: $(ROUTED_RESULTS) $(HANDOFF_VIEWS) ir-maps
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF)/ir_maps
-	$(foreach level,$(LEVELS),cp build/$(level)/6_final.gds $(HANDOFF)/$(level).gds && \
-	  cp build/$(level)/6_final.v $(HANDOFF)/$(level).v && cp build/$(level)/6_final.spef $(HANDOFF)/$(level).spef &&) true
-	cp $(HANDOFF_VIEWS) $(HANDOFF)/
-	cp $(foreach level,$(LEVELS),constraints/$(level)_func.sdc constraints/$(level)_shift.sdc) $(HANDOFF)/constraints/
-	cp $(IR_MAPS_BUILD)/*.png $(HANDOFF)/ir_maps/
-	@cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > ../handoff.sums && mv ../handoff.sums SHA256SUMS
-	@scripts/check_manifest.sh $(HANDOFF) && cat $(HANDOFF)/SHA256SUMS
+# $(call handoff,FOLDER,TOP_BUILD,IR_MAPS)
+define handoff
+	@rm -rf $(1) && mkdir -p $(1)/constraints $(1)/ir_maps
+	cp build/trk_cam/6_final.gds $(1)/trk_cam.gds && cp build/trk_cam/6_final.v $(1)/trk_cam.v && cp build/trk_cam/6_final.spef $(1)/trk_cam.spef
+	cp $(2)/6_final.gds $(1)/seoul_trk.gds && cp $(2)/6_final.v $(1)/seoul_trk.v && cp $(2)/6_final.spef $(1)/seoul_trk.spef
+	cp $(call handoff_views,$(2)) $(1)/
+	cp $(foreach level,$(LEVELS),constraints/$(level)_func.sdc constraints/$(level)_shift.sdc) $(1)/constraints/
+	cp $(3)/*.png $(1)/ir_maps/
+	@cd $(1) && find . -type f | sort | xargs sha256sum > $(abspath $(1)).sums && mv $(abspath $(1)).sums SHA256SUMS
+	@scripts/check_manifest.sh $(1) && cat $(1)/SHA256SUMS
+endef
+
+handoff: $(ROUTED_RESULTS) $(call handoff_views,$(FLOW_BUILD)/seoul_trk) ir-maps
+	$(call handoff,$(HANDOFF),build/seoul_trk,$(IR_MAPS_BUILD))
 
 # the manifest check must fail on a hand-off with a changed file and on one with a file left out
 check-manifest-bad: handoff

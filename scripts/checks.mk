@@ -90,6 +90,7 @@ XCHECK_BUILD = $(CHECKS_BUILD)/xcheck
 XCHECK_NETLIST_trk_cam ?= build/trk_cam/synth/netlist.v
 XCHECK_NETLIST_seoul_trk ?= build/seoul_trk/synth/netlist.v
 XCHECK_CYCLES ?= 2000
+XCHECK_DESIGN ?= designs/seoul_trk.json
 XCHECK_SUMMARY = '^(ERROR|core_rst_n|ring_rst_n|BENCH|.* samples, )'
 
 # $(call xcheck_run,FILE_LIST,LOG): the summary is shown whether the run passes or fails
@@ -97,8 +98,8 @@ xcheck_run = ( $(call simulate,$(1),tb_xcheck,+run_cycles=$(XCHECK_CYCLES),$(2))
 	status=$$?; grep -E $(XCHECK_SUMMARY) $(2); exit $$status
 
 xcheck_rtl = ( mkdir -p $(XCHECK_BUILD)/rtl \
-	&& { $(call design,seoul_trk,files); ls tb/models/*.v $(CELL_MODELS) tb/xcheck/tb_xcheck.sv; } > $(XCHECK_BUILD)/rtl/files.f \
-	&& echo "unknown outputs: seoul_trk RTL" \
+	&& { python3 scripts/design_files.py get $(XCHECK_DESIGN) files; ls tb/models/*.v $(CELL_MODELS) tb/xcheck/tb_xcheck.sv; } > $(XCHECK_BUILD)/rtl/files.f \
+	&& echo "unknown outputs: RTL of $(XCHECK_DESIGN)" \
 	&& $(call xcheck_run,$(XCHECK_BUILD)/rtl/files.f,$(XCHECK_BUILD)/rtl/sim.log) )
 
 xcheck_netlist = ( mkdir -p $(XCHECK_BUILD)/netlist \

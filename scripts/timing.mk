@@ -3,6 +3,7 @@
 
 TIMING_BUILD = build/timing
 TIMING_TOP = seoul_trk
+TIMING_TOP_BUILD = build/$(TIMING_TOP)
 TIMING_PARTITION = trk_cam
 TIMING_TIMEOUT = 900
 FLAT_SESSIONS = func_SS func_FF shift_SS shift_FF
@@ -10,13 +11,13 @@ CLOCK_SESSIONS = partition_SS partition_FF top_SS top_FF flat_SS flat_FF
 
 # The routed levels are read as they stand and not rebuilt from here, so that a check never starts the layout
 # flow. Run make flow first.
-TIMING_INPUTS = build/$(TIMING_TOP)/6_final.v build/$(TIMING_TOP)/6_final.spef \
+TIMING_INPUTS = $(TIMING_TOP_BUILD)/6_final.v $(TIMING_TOP_BUILD)/6_final.spef \
 	build/$(TIMING_PARTITION)/6_final.v build/$(TIMING_PARTITION)/6_final.spef \
 	build/$(TIMING_PARTITION)/views/$(TIMING_PARTITION)_slow.lib build/$(TIMING_PARTITION)/views/$(TIMING_PARTITION)_fast.lib
 timing_inputs = for file in $(TIMING_INPUTS); do test -s $$file || { echo "timing: $$file is missing, run make flow"; exit 1; }; done
 
 TIMING_ENV = TOP=$(TIMING_TOP) PARTITION=$(TIMING_PARTITION) \
-	TOP_NETLIST=build/$(TIMING_TOP)/6_final.v TOP_SPEF=build/$(TIMING_TOP)/6_final.spef \
+	TOP_NETLIST=$(TIMING_TOP_BUILD)/6_final.v TOP_SPEF=$(TIMING_TOP_BUILD)/6_final.spef \
 	PARTITION_NETLIST=build/$(TIMING_PARTITION)/6_final.v \
 	PARTITION_SLOW_LIB=build/$(TIMING_PARTITION)/views/$(TIMING_PARTITION)_slow.lib \
 	PARTITION_FAST_LIB=build/$(TIMING_PARTITION)/views/$(TIMING_PARTITION)_fast.lib
