@@ -14,7 +14,7 @@ rtl = $(shell $(call design,$(1),files))
 
 .DELETE_ON_ERROR:
 .PHONY: all designs check-designs synth equivalence sim units check-targets check-targets-bad flow signoff $(addprefix signoff-,$(LEVELS)) handoff \
-	ci ci-function ci-early ci-equivalence FORCE
+	ci ci-function ci-early ci-equivalence ci-eco FORCE
 
 all: synth
 
@@ -143,6 +143,12 @@ ci:
 
 ci-function:
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml -j $(CI_CORES) --only $(CI_CHECKS) --out build/signoff/$(level).ci &&) true
+
+# release 1.1: the ECO configuration's lock, design and bench on the patched copy, and its synthesized
+# netlist's constraints; its coverage and mutants run in make signoff
+ci-eco: eco-synth views
+	signoff run signoff/seoul_trk_eco.toml -j $(CI_CORES) --only lock,design,bench --out build/signoff/seoul_trk_eco.ci
+	signoff run signoff/seoul_trk_eco.toml --early build/eco/seoul_trk/synth/netlist.v --out build/signoff/seoul_trk_eco.early
 
 ci-early: $(CI_PLACED).def build/seoul_trk/synth/netlist.v views
 	signoff run signoff/trk_cam.toml --early $(CI_PLACED).def
