@@ -121,7 +121,18 @@ $(ECO_TOP)/$(1).odb: $(ECO_TOP)/$(1).sig
 	$$(call eco_stage,$(1),$(2),$(5))
 endef
 
-$(eval $(call relayout_stage,2_floorplan,flow/seoul_trk/floorplan.tcl,$(ECO_NETLIST),flow/scan_swap.tcl $(PARTITION_VIEWS)))
+$(ECO_TOP)/base_pins.sig: flow/eco/pins.tcl $(ECO_BASE_ODB) $(ECO_SETTINGS) FORCE
+	$(stamp)
+$(ECO_TOP)/base_pins.tsv: $(ECO_TOP)/base_pins.sig
+	$(call eco_stage,eco_0_pins,flow/eco/pins.tcl,ECO_PINS=record)
+
+# the floorplan with the base's die pins put back
+$(ECO_TOP)/2_floorplan.sig: flow/seoul_trk/floorplan.tcl flow/eco/pins.tcl $(SDC_seoul_trk) $(ECO_NETLIST) flow/scan_swap.tcl \
+  $(PARTITION_VIEWS) $(ECO_TOP)/base_pins.tsv $(ECO_SETTINGS) FORCE
+	$(stamp)
+$(ECO_TOP)/2_floorplan.odb: $(ECO_TOP)/2_floorplan.sig
+	$(call eco_stage,2_floorplan,flow/seoul_trk/floorplan.tcl)
+	$(call eco_stage,2_floorplan_pins,flow/eco/pins.tcl,ECO_PINS=apply)
 $(eval $(call relayout_stage,3_pdn,flow/seoul_trk/pdn.tcl,$(ECO_TOP)/2_floorplan.odb,flow/seoul_trk/bumps.tcl))
 $(eval $(call relayout_stage,3_place_gp,flow/place_global.tcl,$(ECO_TOP)/3_pdn.odb,flow/scan_stitch.tcl))
 $(eval $(call relayout_stage,3_place,flow/place_detail.tcl,$(ECO_TOP)/3_place_gp.odb,))
