@@ -11,7 +11,11 @@ Hand-off
 ``make handoff`` collects the views below into ``build/handoff`` with their
 checksums (``SHA256SUMS``), from the final database of each level after Vt
 recovery and from the last sign-off run of each level. ``make signoff``
-builds them after both levels have signed off.
+builds them after both levels have signed off. ``make handoff-eco`` collects
+release 1.1's views into ``build/handoff_eco`` under the same names: the
+partition's are release 1.0's, and the top's come from the ECO's database
+(``runs/eco_release_1_1.rst``), which has no Vt recovery. Each manifest lists
+every other file of its folder and is checked as it is written.
 
 .. list-table::
    :header-rows: 1
