@@ -6,7 +6,8 @@ the rotation, so R stretches with every frame tracked against one keyframe
 the same product, every result rounded to nearest, as doc/spec.rst (Update) gives it.
 E = (I - R^T R) / 2 is computed while the gradients are summed, N = E - W + W^2 / 2 and
 u = v - (w x v) / 2 as pairs of products after the deltas, and the row tasks of the composition
-start from R and t as the addend of each unit. The update takes 5 more cycles, so the warp
+start from R and t as the addend of each unit. E and N share their registers, and each unit
+takes the current row of R, N or u through one source. The update takes 5 more cycles, so the warp
 derivation starts at step 31 instead of 26. Ports, register map, partition and SRAMs are
 unchanged. Apply with patch -p1 from the root of a copy of the tree.
 
@@ -39,7 +40,7 @@ index 2626a75..7103dfc 100644
    );
  
 diff --git a/rtl/trk_arith_pkg.sv b/rtl/trk_arith_pkg.sv
-index 9bb490d..dcb12be 100644
+index 9bb490d..2a3997c 100644
 --- a/rtl/trk_arith_pkg.sv
 +++ b/rtl/trk_arith_pkg.sv
 @@ -3,7 +3,7 @@ package trk_arith_pkg;
@@ -51,54 +52,37 @@ index 9bb490d..dcb12be 100644
      // record and camera of the keyframe switch
      SRC_DX,
      SRC_DY,
-@@ -88,6 +88,28 @@ package trk_arith_pkg;
+@@ -88,6 +88,14 @@ package trk_arith_pkg;
      SRC_DB0,
      SRC_DB1,
      SRC_DB2,
-+    // composition: R for E, the step matrix N and u
-+    SRC_R00,
-+    SRC_R01,
-+    SRC_R02,
-+    SRC_R10,
-+    SRC_R11,
-+    SRC_R12,
-+    SRC_R20,
-+    SRC_R21,
-+    SRC_R22,
-+    SRC_N00,
-+    SRC_N01,
-+    SRC_N02,
-+    SRC_N10,
-+    SRC_N11,
-+    SRC_N12,
-+    SRC_N20,
-+    SRC_N21,
-+    SRC_N22,
-+    SRC_U0,
-+    SRC_U1,
-+    SRC_U2,
++    // composition: row i of R for E at step i, row k of N and u[k] at step k of a row task
++    SRC_R0,
++    SRC_R1,
++    SRC_R2,
++    SRC_N0,
++    SRC_N1,
++    SRC_N2,
++    SRC_U,
      SRC_COUNT
    } source_t;
  
-@@ -124,7 +146,8 @@ package trk_arith_pkg;
-     BASE_EXTERNAL
+@@ -117,11 +125,12 @@ package trk_arith_pkg;
+     ROW_COUNT
+   } row_source_t;
+ 
+-  // first addend of the accumulator stage
++  // first addend of the accumulator stage, the update's own addend of each unit included
+   typedef enum logic [1:0] {
+     BASE_ZERO,
+     BASE_ACCUMULATOR,
+-    BASE_EXTERNAL
++    BASE_EXTERNAL,
++    BASE_ADDEND
    } base_t;
  
--  // external addends: a ring head for the Hessian, a translation scaled by 2^16 for the warp
-+  // external addends: a ring head for the Hessian, a translation scaled by 2^16 for the warp, and
-+  // the update's own addend of each unit, rounding constant included
-   typedef enum logic [3:0] {
-     EXT_NONE,
-     EXT_RING_LOW,
-@@ -135,6 +158,7 @@ package trk_arith_pkg;
-     EXT_TB0,
-     EXT_TB1,
-     EXT_TB2,
-+    EXT_UPDATE,
-     EXT_COUNT
-   } external_t;
- 
-@@ -230,24 +254,19 @@ package trk_arith_pkg;
+   // external addends: a ring head for the Hessian, a translation scaled by 2^16 for the warp
+@@ -230,24 +239,19 @@ package trk_arith_pkg;
  
    // Tracking runs in row tasks. The four units of a slot (0 to 3 or 4 to 7) share row i of the
    // left factor for three steps k, and unit j takes element k of column j of the right factor.
@@ -123,11 +107,11 @@ index 9bb490d..dcb12be 100644
 -          return SRC_UNIT;
 -        end
 -        return source_t'(SRC_W0 + 3 - j - k);
-+        return j == 3 ? source_t'(SRC_U0 + k) : source_t'(SRC_N00 + 3 * k + j);
++        return j == 3 ? SRC_U : source_t'(SRC_N0 + j);
        end
        PHASE_ROTATE: begin
          return j == 3 ? source_t'(SRC_PC0 + k) : source_t'(SRC_RC00 + 3 * j + k);
-@@ -260,8 +279,7 @@ package trk_arith_pkg;
+@@ -260,8 +264,7 @@ package trk_arith_pkg;
  
    function automatic logic column_negate(phase_t phase, int j, int k);
      case (phase)
@@ -137,7 +121,7 @@ index 9bb490d..dcb12be 100644
        PHASE_ROTATE:  return j == 3;
        default:       return 1'b0;
      endcase
-@@ -273,21 +291,32 @@ package trk_arith_pkg;
+@@ -273,21 +276,32 @@ package trk_arith_pkg;
    endfunction
  
    function automatic shift_t column_shift(phase_t phase, int j);
@@ -149,19 +133,17 @@ index 9bb490d..dcb12be 100644
    endfunction
  
    function automatic external_t column_external(phase_t phase, int row);
--    return phase == PHASE_TRANSFORM ? external_t'(EXT_TB0 + row) : external_t'(EXT_T0 + row);
-+    case (phase)
-+      PHASE_COMPOSE:   return EXT_UPDATE;
-+      PHASE_TRANSFORM: return external_t'(EXT_TB0 + row);
-+      default:         return external_t'(EXT_T0 + row);
-+    endcase
-+  endfunction
-+
-+  function automatic logic starts_from_addend(phase_t phase, int j);
-+    return phase == PHASE_COMPOSE || j == 3;
+     return phase == PHASE_TRANSFORM ? external_t'(EXT_TB0 + row) : external_t'(EXT_T0 + row);
    endfunction
  
 -  // step k of a row task on column j of a slot, the translation added at the first step
++  function automatic base_t first_base(phase_t phase, int j);
++    if (phase == PHASE_COMPOSE) begin
++      return BASE_ADDEND;
++    end
++    return j == 3 ? BASE_EXTERNAL : BASE_ZERO;
++  endfunction
++
 +  // step k of a row task on column j of a slot, the addend taken at the first step
    function automatic issue_t row_step(phase_t phase, int row, int slot, int j, int k);
      return '{
@@ -170,13 +152,35 @@ index 9bb490d..dcb12be 100644
        b: column_source(phase, j, k),
 -      base: k > 0 ? BASE_ACCUMULATOR : j == 3 ? BASE_EXTERNAL : BASE_ZERO,
 -      external: j == 3 && k == 0 ? column_external(phase, row) : EXT_NONE,
-+      base: k > 0 ? BASE_ACCUMULATOR : starts_from_addend(phase, j) ? BASE_EXTERNAL : BASE_ZERO,
-+      external: k == 0 && starts_from_addend(phase, j) ? column_external(phase, row) : EXT_NONE,
++      base: k > 0 ? BASE_ACCUMULATOR : first_base(phase, j),
++      external: j == 3 && k == 0 && phase != PHASE_COMPOSE ? column_external(phase, row)
++                                                            : EXT_NONE,
        negate: column_negate(phase, j, k),
        quadruple: 1'b0,
        shift: column_shift(phase, j)
+diff --git a/rtl/trk_mac.sv b/rtl/trk_mac.sv
+index fb22d42..8f10fb4 100644
+--- a/rtl/trk_mac.sv
++++ b/rtl/trk_mac.sv
+@@ -16,6 +16,7 @@ module trk_mac
+   input  logic                               quadruple,
+   input  shift_t                             shift,
+   input  logic signed [EXT_COUNT-1:0][39:0]  externals,
++  input  logic signed [39:0]                 addend,
+   output logic signed [39:0]                 sum,
+   output logic signed [39:0]                 accumulator,
+   output logic                               result_valid,
+@@ -101,6 +102,8 @@ module trk_mac
+           first |= externals[e];
+         end
+       end
++    end else if (multiplied.base == BASE_ADDEND) begin
++      first = addend;
+     end
+   end
+ 
 diff --git a/rtl/trk_mac_array.sv b/rtl/trk_mac_array.sv
-index 3525b61..5f78e2e 100644
+index 3525b61..c696c16 100644
 --- a/rtl/trk_mac_array.sv
 +++ b/rtl/trk_mac_array.sv
 @@ -11,6 +11,7 @@ module trk_mac_array
@@ -187,35 +191,19 @@ index 3525b61..5f78e2e 100644
    output logic signed [7:0][39:0]               sums,
    output logic signed [7:0][39:0]               accumulators,
    output logic        [7:0]                     result_valid,
-@@ -18,13 +19,14 @@ module trk_mac_array
- );
- 
-   // rings whose heads units 3 to 5 add to during the keyframe switch, and the external addends
--  // that each unit takes
-+  // that each unit takes besides its update addend
-   localparam int RING_LOW [8] = '{0, 0, 0, 0, 1, 2, 0, 0};
-   localparam int RING_HIGH [8] = '{0, 0, 0, 5, 4, 3, 0, 0};
- 
-   function automatic logic [EXT_COUNT-1:0] externals_of(int unit);
-     logic [EXT_COUNT-1:0] mask;
-     mask = '0;
-+    mask[EXT_UPDATE] = 1'b1;
-     if (unit >= 3 && unit <= 5) begin
-       mask[EXT_RING_LOW] = 1'b1;
-       mask[EXT_RING_HIGH] = 1'b1;
-@@ -97,6 +99,7 @@ module trk_mac_array
-         externals[EXT_T0 + i] = 40'($signed(translation[i])) <<< 16;
-         externals[EXT_TB0 + i] = 40'($signed(camera_translation[i])) <<< 16;
-       end
-+      externals[EXT_UPDATE] = addends[m];
-     end
- 
-     trk_mac #(
+@@ -115,6 +116,7 @@ module trk_mac_array
+       .quadruple    (merged.quadruple),
+       .shift        (merged.shift),
+       .externals    (externals),
++      .addend       (addends[m]),
+       .sum          (sums[m]),
+       .accumulator  (accumulators[m]),
+       .result_valid (result_valid[m]),
 diff --git a/rtl/trk_update.sv b/rtl/trk_update.sv
-index 7e1e3db..8ec0984 100644
+index 7e1e3db..30ee42e 100644
 --- a/rtl/trk_update.sv
 +++ b/rtl/trk_update.sv
-@@ -23,21 +23,63 @@ module trk_update
+@@ -23,21 +23,68 @@ module trk_update
    output issue_t      [7:0]               issues,
    output row_source_t [1:0]               row_select,
    output logic        [5:0]               ring_rotate,
@@ -244,7 +232,8 @@ index 7e1e3db..8ec0984 100644
 +  // Each element of 2N = 2E - 2W + W^2 and of 2u = 2v - w x v is a pair of products on one unit
 +  // in consecutive cycles, the first added to the unit's addend (E or v with its rounding
 +  // constant). Each unit starts only after the delta aligner has read its S_k. Pairs 0 to 8 give
-+  // N row by row, 9 to 11 give u.
++  // N row by row, 9 to 11 give u. The two factors of each product are ordered so that a unit
++  // takes as few sources as it can on either side.
 +  typedef struct packed {
 +    logic [6:0] start;
 +    logic [2:0] unit;
@@ -261,20 +250,24 @@ index 7e1e3db..8ec0984 100644
 +
 +  localparam int PAIRS = 12;
 +
++  // register of each pair's result, the first pair of unit m in register m and pairs 8 to 11 in
++  // registers 8 to 11
++  localparam int PAIR_REGISTER [PAIRS] = '{4, 5, 3, 6, 7, 2, 1, 0, 8, 9, 10, 11};
++
 +  // addends 0 to 5 are E00, E11, E22, E01, E02 and E12, 6 to 8 are v0 to v2
 +  localparam pair_t PAIR_SCHEDULE [PAIRS] = '{
 +    '{7'd17, 3'd4, SRC_W1, SRC_W1,   1'b1, 1'b0, SRC_W2, SRC_W2,   1'b1, 1'b0, 4'd0},
-+    '{7'd18, 3'd5, SRC_W2, SRC_HALF, 1'b0, 1'b1, SRC_W0, SRC_W1,   1'b0, 1'b0, 4'd3},
-+    '{7'd18, 3'd3, SRC_W1, SRC_HALF, 1'b1, 1'b1, SRC_W0, SRC_W2,   1'b0, 1'b0, 4'd4},
-+    '{7'd18, 3'd6, SRC_W2, SRC_HALF, 1'b1, 1'b1, SRC_W0, SRC_W1,   1'b0, 1'b0, 4'd3},
++    '{7'd18, 3'd5, SRC_W2, SRC_HALF, 1'b0, 1'b1, SRC_W1, SRC_W0,   1'b0, 1'b0, 4'd3},
++    '{7'd18, 3'd3, SRC_HALF, SRC_W1, 1'b1, 1'b1, SRC_W0, SRC_W2,   1'b0, 1'b0, 4'd4},
++    '{7'd18, 3'd6, SRC_HALF, SRC_W2, 1'b1, 1'b1, SRC_W0, SRC_W1,   1'b0, 1'b0, 4'd3},
 +    '{7'd18, 3'd7, SRC_W2, SRC_W2,   1'b1, 1'b0, SRC_W0, SRC_W0,   1'b1, 1'b0, 4'd1},
 +    '{7'd18, 3'd2, SRC_W1, SRC_W2,   1'b0, 1'b0, SRC_W0, SRC_HALF, 1'b0, 1'b1, 4'd5},
 +    '{7'd18, 3'd1, SRC_W1, SRC_HALF, 1'b0, 1'b1, SRC_W0, SRC_W2,   1'b0, 1'b0, 4'd4},
 +    '{7'd19, 3'd0, SRC_W0, SRC_HALF, 1'b1, 1'b1, SRC_W1, SRC_W2,   1'b0, 1'b0, 4'd5},
 +    '{7'd19, 3'd4, SRC_W0, SRC_W0,   1'b1, 1'b0, SRC_W1, SRC_W1,   1'b1, 1'b0, 4'd2},
 +    '{7'd20, 3'd5, SRC_W1, SRC_V2,   1'b1, 1'b0, SRC_W2, SRC_V1,   1'b0, 1'b0, 4'd6},
-+    '{7'd21, 3'd3, SRC_W0, SRC_V2,   1'b0, 1'b0, SRC_W2, SRC_V0,   1'b1, 1'b0, 4'd7},
-+    '{7'd21, 3'd6, SRC_W0, SRC_V1,   1'b1, 1'b0, SRC_W1, SRC_V0,   1'b0, 1'b0, 4'd8}
++    '{7'd21, 3'd3, SRC_W0, SRC_V2,   1'b0, 1'b0, SRC_V0, SRC_W2,   1'b1, 1'b0, 4'd7},
++    '{7'd21, 3'd6, SRC_W0, SRC_V1,   1'b1, 1'b0, SRC_V0, SRC_W1,   1'b0, 1'b0, 4'd8}
 +  };
  
    // composition rows
@@ -284,7 +277,7 @@ index 7e1e3db..8ec0984 100644
    localparam int COMPOSE_SLOT [COMPOSE_TASKS] = '{0, 1, 0};
  
    always_ff @(posedge clk) begin
-@@ -62,6 +104,29 @@ module trk_update
+@@ -62,6 +109,59 @@ module trk_update
      return now == 7'(offset);
    endfunction
  
@@ -306,15 +299,45 @@ index 7e1e3db..8ec0984 100644
 +
 +  function automatic issue_t pair_product(source_t a, source_t b, logic first, logic negate,
 +                                          logic quadruple, shift_t shift);
-+    return '{valid: 1'b1, a: a, b: b, base: first ? BASE_EXTERNAL : BASE_ACCUMULATOR,
-+             external: first ? EXT_UPDATE : EXT_NONE, negate: negate, quadruple: quadruple,
-+             shift: shift};
++    return '{valid: 1'b1, a: a, b: b, base: first ? BASE_ADDEND : BASE_ACCUMULATOR,
++             external: EXT_NONE, negate: negate, quadruple: quadruple, shift: shift};
 +  endfunction
++
++  // Row i of R for E at step i, and step k of the row tasks of the composition. Both are kept
++  // apart from the step flags, so that the flags do not drive the wide source multiplexers.
++  logic [2:0]              stretch_row;
++  logic [2:0]              compose_step;
++  logic signed [2:0][17:0] rotation_row;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      stretch_row <= '0;
++      compose_step <= '0;
++    end else if (update_start) begin
++      stretch_row <= 3'b001;
++      compose_step <= '0;
++    end else begin
++      stretch_row <= stretch_row << 1;
++      for (int k = 0; k < 3; k++) begin
++        compose_step[k] <= step_flags[COMPOSE_START[0] - 1 + k]
++                           || step_flags[COMPOSE_START[2] - 1 + k];
++      end
++    end
++  end
++
++  always_comb begin
++    rotation_row = '0;
++    for (int i = 0; i < 3; i++) begin
++      if (stretch_row[i]) begin
++        rotation_row |= rotation[i];
++      end
++    end
++  end
 +
    // sum of the four gradients, element j in turn, twice
    logic [2:0]         element;
    logic signed [43:0] total;
-@@ -231,11 +296,20 @@ module trk_update
+@@ -231,11 +331,20 @@ module trk_update
      );
    end
  
@@ -327,8 +350,8 @@ index 7e1e3db..8ec0984 100644
 +    for (int i = 0; i < 3; i++) begin
 +      for (int m = 0; m < 6; m++) begin
 +        if (step_flags[i]) begin
-+          issues[m] = pair_product(source_t'(SRC_R00 + 3 * i + STRETCH_A[m]),
-+                                   source_t'(SRC_R00 + 3 * i + STRETCH_B[m]), i == 0, 1'b1, 1'b0,
++          issues[m] = pair_product(source_t'(SRC_R0 + STRETCH_A[m]),
++                                   source_t'(SRC_R0 + STRETCH_B[m]), i == 0, 1'b1, 1'b0,
 +                                   SHIFT_13);
 +        end
 +      end
@@ -336,7 +359,7 @@ index 7e1e3db..8ec0984 100644
      for (int j = 0; j < 6; j++) begin
        if (running && time_step >= 7'(PRODUCT_TIME) && time_step < 7'(PRODUCT_TIME + 6)) begin
          issues[j] = issue_product(SRC_GM, source_t'(SRC_HM0 + j),
-@@ -244,9 +318,23 @@ module trk_update
+@@ -244,9 +353,23 @@ module trk_update
          ring_rotate[j] = 1'b1;
        end
      end
@@ -361,44 +384,44 @@ index 7e1e3db..8ec0984 100644
            row_select[COMPOSE_SLOT[task_index]] = row_source(PHASE_COMPOSE, task_index, k);
            for (int j = 0; j < 4; j++) begin
              issues[4 * COMPOSE_SLOT[task_index] + j] = row_step(PHASE_COMPOSE, task_index,
-@@ -257,6 +345,36 @@ module trk_update
+@@ -257,6 +380,36 @@ module trk_update
      end
    end
  
-+  // E in s18.20, taken from units 0 to 5
-+  logic signed [5:0][17:0] stretch;
++  // E in s18.20 from units 0 to 5, then N in s18.20 and u in s18.18, each taken three cycles
++  // after its second product. Registers 0 to 5 take E at step 5 and a pair of their own unit
++  // from step 21 on, when the pairs have read the E that they start from.
++  logic signed [11:0][17:0] stored;
 +
-+  for (genvar m = 0; m < 6; m++) begin : g_stretch
++  for (genvar r = 0; r < 12; r++) begin : g_stored
++    localparam int UNIT = r < 8 ? r : PAIR_SCHEDULE[r].unit;
++
++    logic enable;
++
++    always_comb begin
++      enable = r < 6 && step_flags[STRETCH_TAKEN];
++      for (int p = 0; p < PAIRS; p++) begin
++        if (PAIR_REGISTER[p] == r && step_flags[PAIR_SCHEDULE[p].start + 4]) begin
++          enable = 1'b1;
++        end
++      end
++    end
++
 +    trk_gated_register #(
 +      .WIDTH (18)
 +    ) u_register (
 +      .clk     (clk),
 +      .scan_en (scan_en),
-+      .enable  (step_flags[STRETCH_TAKEN]),
-+      .d       (results[m]),
-+      .q       (stretch[m])
-+    );
-+  end
-+
-+  // N in s18.20 and u in s18.18, each taken three cycles after its second product
-+  logic signed [11:0][17:0] steps;
-+
-+  for (genvar p = 0; p < PAIRS; p++) begin : g_step
-+    trk_gated_register #(
-+      .WIDTH (18)
-+    ) u_register (
-+      .clk     (clk),
-+      .scan_en (scan_en),
-+      .enable  (step_flags[PAIR_SCHEDULE[p].start + 4]),
-+      .d       (results[PAIR_SCHEDULE[p].unit]),
-+      .q       (steps[p])
++      .enable  (enable),
++      .d       (results[UNIT]),
++      .q       (stored[r])
 +    );
 +  end
 +
    // rig pose, R in s18.16 and t in s18.14
    for (genvar i = 0; i < 3; i++) begin : g_pose_row
      localparam int SLOT = i == 1 ? 1 : 0;
-@@ -297,10 +415,45 @@ module trk_update
+@@ -297,10 +450,46 @@ module trk_update
      end
    end
  
@@ -422,7 +445,8 @@ index 7e1e3db..8ec0984 100644
 +    end
 +    for (int p = 0; p < PAIRS; p++) begin
 +      if (step_flags[PAIR_SCHEDULE[p].start + 2]) begin
-+        addends[PAIR_SCHEDULE[p].unit] = pair_addend(PAIR_SCHEDULE[p].addend, stretch, deltas);
++        addends[PAIR_SCHEDULE[p].unit] = pair_addend(PAIR_SCHEDULE[p].addend, stored[5:0],
++                                                     deltas);
 +      end
 +    end
 +    for (int task_index = 0; task_index < COMPOSE_TASKS; task_index++) begin
@@ -445,22 +469,24 @@ index 7e1e3db..8ec0984 100644
      sources[SRC_GM] = 19'(reduced);
      for (int k = 0; k < 6; k++) begin
        sources[SRC_HM0 + k] = 19'($signed(heads[k][17:0]));
-@@ -308,6 +461,15 @@ module trk_update
-     for (int k = 0; k < 3; k++) begin
+@@ -309,6 +498,17 @@ module trk_update
        sources[SRC_V0 + k] = 19'($signed(deltas[k]));
        sources[SRC_W0 + k] = 19'($signed(deltas[3 + k]));
-+      sources[SRC_U0 + k] = 19'($signed(steps[9 + k]));
-+      for (int j = 0; j < 3; j++) begin
-+        sources[SRC_N00 + 3 * k + j] = 19'($signed(steps[3 * k + j]));
+     end
++    for (int j = 0; j < 3; j++) begin
++      sources[SRC_R0 + j] = 19'($signed(rotation_row[j]));
++    end
++    for (int k = 0; k < 3; k++) begin
++      if (compose_step[k]) begin
++        for (int j = 0; j < 3; j++) begin
++          sources[SRC_N0 + j] |= 19'($signed(stored[PAIR_REGISTER[3 * k + j]]));
++        end
++        sources[SRC_U] |= 19'($signed(stored[PAIR_REGISTER[9 + k]]));
 +      end
 +    end
-+    for (int i = 0; i < 3; i++) begin
-+      for (int j = 0; j < 3; j++) begin
-+        sources[SRC_R00 + 3 * i + j] = 19'($signed(rotation[i][j]));
-+      end
-     end
    end
  
+ endmodule
 diff --git a/rtl/trk_warp_derive.sv b/rtl/trk_warp_derive.sv
 index e919415..83a38ba 100644
 --- a/rtl/trk_warp_derive.sv
