@@ -164,6 +164,52 @@ SRAMs and, for the top, without the partitions.
      - 0
      - 38,903, 40,332
      - 178.4 x 182.5, 509.8 x 382.3
+   * - ``make signoff RELEASE=1`` (fresh clone, the base of release 1.1)
+     - ``ac6ab50``
+     - both
+     - sign-off with release bars, PASS at both levels, record matched, ten
+       sums of ``eco/base.sha256`` matched
+     - +23.8, +22.5
+     - 0
+     - +6.9 and +12.5 ps at FF
+     - 0
+     - 0
+     - 38,903, 40,332
+     - 178.4 x 182.5, 509.8 x 382.3
+   * - ECO on the released placement, try 2 (``ECO_METHOD=placed``)
+     - ``629bba9`` patch
+     - ``seoul_trk``
+     - detailed route, stopped with 1,501 violations after 3 calls
+     - not reached
+     - not reached
+     - not reached
+     - 9 edges
+     - 1,501
+     - 64,615 + 8,197 - 4,618
+     - 509.8 x 382.3
+   * - ECO on the released placement, try 3
+     - ``629bba9`` patch
+     - ``seoul_trk``
+     - routed and extracted; setup repair left -278.9 ps and a route with
+       1,472 violations
+     - -445.7
+     - -169,920
+     - -59.9 ps at FF
+     - 21 edges
+     - 0
+     - 64,615 + 8,197 - 4,618
+     - 509.8 x 382.3
+   * - ECO laid out again on the base's floorplan (``make eco-gds``)
+     - ``eaccd09``
+     - ``seoul_trk``
+     - GDS, by the router's extraction
+     - +16.3
+     - 0
+     - +13.8 ps at FF
+     - 0
+     - 0
+     - 41,732, 56,540
+     - 509.8 x 382.3
 Records
 -------
 
@@ -191,6 +237,12 @@ Records
 - ``array_power.rst``: the multiply arrays' share of peak power, their
   glitches and their registering.
 - ``release_1_0.rst``: the release run.
+- ``base_release_1_0.rst``: release 1.0 rebuilt twice from a clean checkout as
+  the base of release 1.1, its manifest and its sign-off.
+- ``mutants.rst``: release 1.0's surviving mutants, the checks that catch five
+  of them and why the other eight cannot be told apart at the ports.
+- ``eco_release_1_1.rst``: the ECO of release 1.1, the first attempt on the
+  released placement, the second on the base's floorplan, and its sign-off.
 
 Pictures
 --------
@@ -200,4 +252,7 @@ Pictures
 ``trk_cam_route.png`` show the routed levels of release 1.0 (``a2141d5``)
 with their signal wires (``make pictures-routed``). ``ir_LEVEL_NET.png`` are
 the IR maps at 1.25 times peak power of the release run, drawn by
-``make ir-maps``.
+``make ir-maps``. ``seoul_trk_eco.png`` shows the routed ECO of release 1.1
+with its new registers marked, and ``seoul_trk_eco_placed.png`` the first
+attempt with the cells that it added to the released placement
+(``make eco-picture``).

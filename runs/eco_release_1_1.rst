@@ -13,11 +13,18 @@ view and lays it out. The partition is not touched: the ECO's configuration
 uses its released netlist, GDS and views. The base is release 1.0's routed top
 as make builds it from this tree (``runs/base_release_1_0.rst``).
 
-The patch adds 405 registers and clock gates and changes the fan-in of the
-multiply-accumulate units' operand, issue and accumulator registers, of the
-update's delta and pose registers, and of the warp derivation's registers,
-whose times move by 5 cycles. No register is removed. Synthesis of the patched
-top gives 42,343 cells against release 1.0's 40,338.
+The patch of commit ``eaccd09`` adds 265 registers and clock gates and
+changes the fan-in of the multiply-accumulate units' operand and accumulator
+registers, of the update's delta and pose registers, and of the warp
+derivation's registers, whose times move by 5 cycles. No register is removed.
+Synthesis of the patched top gives 41,732 cells (41,616 without buffers and
+ties, which sign-off's size check counts against at most 42,000) and 10,836
+registers, against release 1.0's 40,338 and 10,583.
+
+The first patch (commit ``629bba9``) added 405 registers and clock gates and
+synthesized to 42,343 cells, 42,204 of them counted, which sign-off's size
+check failed. The first attempt below was made with it and not repeated with
+the final patch, whose change lands in the same units.
 
 First attempt: the released placement
 -------------------------------------
@@ -117,3 +124,46 @@ routed database before it.
 
 Placement is therefore not kept: ``[frozen]`` in
 ``signoff/seoul_trk_eco.toml`` keeps ports, pins, pin order and the outline.
+
+With the final patch the second attempt takes 5 minutes from synthesis to GDS
+at 8 threads and routes without violations. The project's own checks on its
+database (``make eco-checks``, and the long tracking run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0 (base)
+     - Release 1.1 (ECO)
+   * - setup at SS, hold at FF, the router's extraction
+     - +22.5 ps, +12.5 ps
+     - +16.3 ps, +13.8 ps
+   * - flat timing across the hierarchy, SS and FF
+     - +19.5 ps, +12.0 ps
+     - +16.35 ps, +12.01 ps
+   * - core_clk of the top at SS, insertion and skew
+     - 371 to 510 ps, 137 ps
+     - 367 to 504 ps, 200.5 ps
+   * - cells in the final netlist, SLVT share
+     - 54,460, 3.0% (after Vt recovery)
+     - 56,553, 12.4% (no Vt recovery)
+   * - floorplan and scan targets
+     - 19 of 19
+     - 19 of 19, chains of 4,708, 4,709 and 1,419 flops
+   * - scan shift through every chain
+     - 0 mismatches
+     - 0 mismatches in 19 chains
+   * - unknown control outputs after reset
+     - none
+     - none
+   * - long tracking run, 100 frames against one keyframe
+     - fails at the third pose (2.792e-4 at the port)
+     - passes, largest 8.80e-5 at the port against 2.586e-4
+
+.. image:: seoul_trk_eco.png
+   :width: 400
+
+The picture shows the ECO's routed top with the 265 registers and clock gates
+that the change brought in red, among the multiply-accumulate units and the
+update in the south of the east column. ``seoul_trk_eco_placed.png`` shows the
+first attempt's third try with its 8,197 added cells in red.
