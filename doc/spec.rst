@@ -825,6 +825,10 @@ equations in time, the inversion and update take about 7,000 cells, the
 matrix store and warp derivation about 6,600, and the frame control, the
 status and configuration registers and the configuration copy about 6,300.
 
+Release 1.1's update adds 1,394 cells to the top (41,732 synthesized, 41,616
+without buffers and ties), within both the project's bound and sign-off's
+limit of 42,000, which is 1.5 times the top's locked plan of 28,000.
+
 Port budgets
 ~~~~~~~~~~~~
 
