@@ -292,11 +292,19 @@ which is at the bench's limit of about 40 s. The runs simulate 530 us
 together, of which the additions of ``eco/mutants.patch`` take 21 us
 (release 1.0's bench: 508 us).
 
+The ECO configuration's full sign-off with the final patch (``eaccd09``,
+``runs/eco_release_1_1.rst``) drew mutants that are numbered two higher in the
+draw over all modules, since the patch changed the text of the update: its
+survivors are 21 and 24, the same changes as 19 and 22 above, and 101 and 107
+of the control draw. It caught 28 of 30 and 18 of 20, with the gate-level runs
+(22 of 22 items) and coverage (99.02% of lines, 98.50% of branches) of the
+patched bench passing on the ECO's netlists.
+
 Not run or weak
 ---------------
 
-The gate-level runs and the coverage check of the patched bench were not run,
-nor its run list on the ECO's netlists. They come with the next sign-off.
+The gate-level runs of the patched bench ran only on the ECO's netlists, not on
+release 1.0's, whose bench stays unpatched.
 
 The trial for mutant 19 first failed on the unchanged RTL, in the bench's own
 check that a ready falls before reset edge 3 only after a transfer: a

@@ -17,6 +17,25 @@ seoul_trk,setup_slack_ns,0.022489
 seoul_trk,synth_cells,40332
 seoul_trk,timed_endpoints,45200
 seoul_trk,wire_length_um,597608
+seoul_trk_eco,bench_iteration_cycles,634
+seoul_trk_eco,bench_lane_rate,0.9552
+seoul_trk_eco,bench_power_from_ns,31252.7
+seoul_trk_eco,bench_power_to_ns,31581.7
+seoul_trk_eco,bench_rotation_departure,23934
+seoul_trk_eco,bench_update_cycles,53
+seoul_trk_eco,cell_area_um2,8721.03
+seoul_trk_eco,core_area_um2,194341
+seoul_trk_eco,die_area_um2,194891
+seoul_trk_eco,excepted_endpoints,5400
+seoul_trk_eco,exceptions,16
+seoul_trk_eco,hold_slack_ns,0.012916
+seoul_trk_eco,max_delays_ns,10.94
+seoul_trk_eco,period_ns,0.94
+seoul_trk_eco,power_mw,269.402
+seoul_trk_eco,setup_slack_ns,0.023996
+seoul_trk_eco,synth_cells,41726
+seoul_trk_eco,timed_endpoints,46250
+seoul_trk_eco,wire_length_um,639472
 trk_cam,bench_iteration_cycles,629
 trk_cam,bench_lane_rate,0.9552
 trk_cam,bench_power_from_ns,31252.7
