@@ -167,3 +167,80 @@ The picture shows the ECO's routed top with the 265 registers and clock gates
 that the change brought in red, among the multiply-accumulate units and the
 update in the south of the east column. ``seoul_trk_eco_placed.png`` shows the
 first attempt's third try with its 8,197 added cells in red.
+
+Sign-off
+--------
+
+``signoff run signoff/seoul_trk_eco.toml --record`` judged the second
+attempt of ``eaccd09`` in 70 minutes at 8 threads, with the partition's
+released sign-off run for its power, and recorded 19 figures in
+``runs/signoff.csv`` under ``seoul_trk_eco``:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  frozen       4 of 4 items passed, 364 s
+   PASS  mutants      2 of 2 items passed, 1919 s
+   PASS  slack        36 of 36 items passed, 2263 s
+   PASS  ir           2 of 2 items passed, 3391 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS seoul_trk_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (``seoul_trk``)
+     - Release 1.1 (``seoul_trk_eco``)
+   * - setup at SS, hold at FF
+     - +22.5 ps, +12.5 ps
+     - +24.0 ps, +12.9 ps
+   * - synthesized cells (sign-off's count)
+     - 40,332
+     - 41,726 (at most 42,000)
+   * - cell area, wire length
+     - 8,318 um2, 598 mm
+     - 8,721 um2, 639 mm
+   * - power at TT on the workload's window
+     - 269.55 mW
+     - 269.40 mW (leakage 0.41 mW)
+   * - static IR drop at 1.25 x peak, VDD and VSS
+     - 1.746% at most
+     - 1.57% and 1.75% of 1.9%
+   * - update and iteration cycles
+     - 48, 629
+     - 53 of 59, 634 of 640
+   * - largest ``|P^T P - I|`` at the pose port, workload run
+     - not measured
+     - 23,934 x 2^-28 (8.9e-5) of 69,414
+   * - mutants caught, all and control
+     - 26 of 30, 17 of 20
+     - 28 of 30, 18 of 20
+   * - line and branch coverage
+     - 98.98%, 98.21%
+     - 99.02%, 98.50%
+   * - timed endpoints
+     - 45,200
+     - 46,250
+
+``equiv`` proved the routed netlist against the patched synthesized one, and
+``rtl`` against the patched RTL (``scan_en`` held low, scan outputs left out).
+``make eco-equivalence`` proves the synthesized netlist against the patched RTL.
+``frozen`` counts what the relayout changed against the base's DEF: 17,556
+cells added, 15,463 removed, 26,042 resized, 38,989 moved and 70,872 nets
+routed again, with ports, pins, pin order and the outline unchanged. The
+stacked IR maps of the partition and the ECO top read 2.36% at most (VSS,
+under ``u_cam1``), against 3%.
+
+Not run or open
+---------------
+
+- The ECO's top keeps neither the released placement nor Vt recovery: its
+  SLVT share is 12.4% against release 1.0's 3.0%, though the top's leakage at
+  TT is 0.41 mW of 269.4 mW.
+- The first attempt's netlist was not proved after the final patch, and its
+  routed database after repair was not extracted.
+- ``runs/handoff_release_1_1.sha256`` is the manifest that ``make handoff-eco``
+  wrote from this run's database (22 files, checked clean); it is a copy of
+  ``build/handoff_eco/SHA256SUMS``. The release run of ``make signoff
+  RELEASE=1`` from a clean checkout is recorded in the README when it has run.
