@@ -210,6 +210,17 @@ SRAMs and, for the top, without the partitions.
      - 0
      - 41,732, 56,540
      - 509.8 x 382.3
+   * - ``signoff run signoff/seoul_trk_eco.toml --record``
+     - ``eaccd09``
+     - ``seoul_trk_eco``
+     - sign-off, PASS (30 checks), figures recorded
+     - +24.0
+     - 0
+     - +12.9 ps at FF
+     - 0
+     - 0
+     - 41,726, 56,540
+     - 509.8 x 382.3
 Records
 -------
 
