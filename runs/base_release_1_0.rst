@@ -14,7 +14,10 @@ Two clean rebuilds
 Both ran on 2026-12-23 from commit ``ac6ab50`` with an empty build folder and
 agree with the manifest in all ten files (``sha256sum --strict -c
 eco/base.sha256``: ten lines OK in each). The manifest's sums are also those of
-a clean ``make signoff RELEASE=1`` of ``ac6ab50`` on another machine.
+a clean ``make signoff RELEASE=1`` of ``ac6ab50`` on another machine. A third
+clean build, the start of ``make signoff RELEASE=1`` of ``011df38``, matched
+all ten as well, and built the ECO's synthesized netlist, DEF and GDS byte
+for byte as the recorded ECO run had them.
 
 .. list-table::
    :header-rows: 1
