@@ -221,6 +221,7 @@ SRAMs and, for the top, without the partitions.
      - 0
      - 41,726, 56,540
      - 509.8 x 382.3
+
 Records
 -------
 
