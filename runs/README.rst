@@ -221,6 +221,18 @@ SRAMs and, for the top, without the partitions.
      - 0
      - 41,726, 56,540
      - 509.8 x 382.3
+   * - ``make signoff RELEASE=1`` (clean clone, release 1.1)
+     - ``011df38``
+     - all three
+     - sign-off with release bars, PASS for ``trk_cam``, ``seoul_trk`` and
+       ``seoul_trk_eco``, records matched, own checks 24 of 24
+     - +23.8, +22.5, +24.0
+     - 0
+     - +6.9, +12.5 and +12.9 ps at FF
+     - 0
+     - 0
+     - 38,903, 40,332, 41,726
+     - 178.4 x 182.5, 509.8 x 382.3
 
 Records
 -------
@@ -253,6 +265,7 @@ Records
   the base of release 1.1, its manifest and its sign-off.
 - ``mutants.rst``: release 1.0's surviving mutants, the checks that catch five
   of them and why the other eight cannot be told apart at the ports.
+- ``release_1_1.rst``: the release run of release 1.1.
 - ``eco_release_1_1.rst``: the ECO of release 1.1, the first attempt on the
   released placement, the second on the base's floorplan, and its sign-off.
 

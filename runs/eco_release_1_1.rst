@@ -243,4 +243,5 @@ Not run or open
 - ``runs/handoff_release_1_1.sha256`` is the manifest that ``make handoff-eco``
   wrote from this run's database (22 files, checked clean); it is a copy of
   ``build/handoff_eco/SHA256SUMS``. The release run of ``make signoff
-  RELEASE=1`` from a clean checkout is recorded in the README when it has run.
+  RELEASE=1`` from a clean checkout wrote the same manifest
+  (``runs/release_1_1.rst``).
