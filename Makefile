@@ -161,3 +161,4 @@ FORCE:
 
 include scripts/arrays.mk
 include eco/eco.mk
+include eco/vt.mk

@@ -939,6 +939,46 @@ cells and clock gates keep their Vt.
 
 The figures before and after are in ``runs/vt_recovery.rst``.
 
+Release 1.1's top is laid out again and has no Vt recovery, since the stage
+above stopped at its hold guard on it. Release 1.2 recovers it as a power ECO
+on release 1.1's routed top, in a script and settings of its own
+(``flow/vt_eco/``), so that the stage above and both releases' builds stay as
+they are. Only masters change, each to the next higher flavour of the same
+footprint, so cells, wires and fill stay in place. Clock tree cells, clock
+gates and the synchronizers' flops are not candidates, because a slower
+first stage resolves more slowly at SS. The stage reads sign-off's
+parasitics of the routed top, one corner and one mode a session.
+
+Each endpoint has a floor of its own, set by its slack before the swaps,
+because a floor taken from the level's worst slack would let a path that
+starts at 45 ps end near 16 ps, and flat timing reads the top's paths up to
+23 ps worse than the top alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corner and modes
+     - Floor of each endpoint
+   * - setup
+     - SS, func
+     - min(40 ps, starting slack) - 0.5 ps
+   * - hold
+     - FF, func and shift, each in a session of its own
+     - min(15 ps, starting slack) - 0.5 ps
+
+At SS, cells move in seven batches with a spare that falls from 200 to 5 ps
+beyond the 40 ps margin. Where an endpoint falls under its floor, the batch's
+cells on its worst path go back, then those that load its nets. At FF, an
+endpoint under its floor gets back the swapped cells on its shortest path's
+nets and on both ends' clock nets. Where that does not restore it, the latest
+batch is undone and as much of it applied again as the endpoint allows,
+halving down to one cell, and the stage goes on. The stage ends with every
+endpoint read again against its floor (``make vt-floors``), and its targets
+are the top's SLVT share of at most 3.0% and a standard-cell leakage per cell
+at TT no higher than release 1.0's top. The figures are in
+``runs/vt_release_1_2.rst``.
+
 Multiply arrays
 ~~~~~~~~~~~~~~~
 

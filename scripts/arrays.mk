@@ -5,15 +5,15 @@
 ARRAYS_BUILD = build/arrays
 SIGNOFF_DIRS ?= build/signoff/trk_cam build/signoff/seoul_trk
 
-# power of the arrays, from the sign-off folder of each level (named after the level)
+# power of the arrays, from the sign-off folder of each level (named after the level, or the level and its release's suffix)
 array-power:
 	@mkdir -p $(ARRAYS_BUILD)
 	@for folder in $(SIGNOFF_DIRS); do \
-		level=$$(basename $$folder); \
+		run=$$(basename $$folder); level=$${run%_eco}; level=$${level%_vt}; \
 		test -d $$folder || { echo "array-power: $$folder is missing, run make signoff"; exit 1; }; \
-		python3 scripts/array_power.py --level $$level $$folder > $(ARRAYS_BUILD)/power_$$level.txt 2>&1 \
-			|| { cat $(ARRAYS_BUILD)/power_$$level.txt; rm -f $(ARRAYS_BUILD)/power_$$level.txt; exit 1; }; \
-		cat $(ARRAYS_BUILD)/power_$$level.txt; \
+		python3 scripts/array_power.py --level $$level $$folder > $(ARRAYS_BUILD)/power_$$run.txt 2>&1 \
+			|| { cat $(ARRAYS_BUILD)/power_$$run.txt; rm -f $(ARRAYS_BUILD)/power_$$run.txt; exit 1; }; \
+		cat $(ARRAYS_BUILD)/power_$$run.txt; \
 	done
 
 # Registering, from the final netlists, which are read as they stand and never rebuilt from here.
