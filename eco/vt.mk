@@ -200,7 +200,7 @@ vt-array-power:
 # the swapped cells marked on release 1.2's routed top
 $(VT_TOP)/pictures/swapped.tsv: $(VT_TOP)/6_final.odb
 	@mkdir -p $(@D)
-	awk '{print "swapped\t" $$1 "\t" $$3}' $(VT_TOP)/vt_swaps.tsv > $@
+	awk '{print "swapped\t" $$1}' $(VT_TOP)/vt_swaps.tsv > $@
 $(VT_TOP)/pictures/seoul_trk_vt.png: $(VT_TOP)/6_final.odb flow/eco/picture.tcl flow/eco/picture.py $(VT_TOP)/pictures/swapped.tsv
 	QT_QPA_PLATFORM=offscreen PARTITION_LEF=$(VIEWS)/trk_cam.lef DEF=$(VT_TOP)/6_final.def CELL_LISTS=$(VT_TOP)/pictures/swapped.tsv \
 	  BOXES=$(@D)/boxes.txt openroad -exit -no_splash flow/eco/picture.tcl > $(VT_TOP)/logs/picture.log 2>&1

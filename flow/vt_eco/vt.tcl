@@ -175,7 +175,23 @@ proc under_floors {delay start margin tolerance} {
         }
       }
     }
-    lappend found [dict create endpoint $endpoint slack $slack floor $floor cells $cells loads $loads]
+    # the cells of the other paths into the endpoint, with their nets' loads, in case its worst path moved
+    set near {}
+    foreach other [find_timing_paths -path_delay $delay -to [get_property $path endpoint] -endpoint_path_count 20 \
+      -group_path_count 20] {
+      foreach point [get_property $other points] {
+        set db_pin [sta::sta_to_db_pin [get_property $point pin]]
+        if {$db_pin eq "NULL" || $db_pin eq ""} continue
+        lappend near [[$db_pin getInst] getName]
+        set net [$db_pin getNet]
+        if {$net ne "NULL"} {
+          foreach load [$net getITerms] {
+            lappend near [[$load getInst] getName]
+          }
+        }
+      }
+    }
+    lappend found [dict create endpoint $endpoint slack $slack floor $floor cells $cells loads $loads near $near]
   }
   return $found
 }
@@ -197,15 +213,23 @@ proc clock_neighbours {names} {
   return $found
 }
 
+# each swapped cell with its steps, batch:from:to, oldest first
 proc read_swaps {file} {
   set swaps [dict create]
   set in [open $file r]
   while {[gets $in line] >= 0} {
-    if {[llength $line] != 4} {
+    set steps {}
+    foreach step [lrange $line 1 end] {
+      set fields [split $step :]
+      if {[llength $fields] != 3 || ![string is integer -strict [lindex $fields 0]]} {
+        error "vt: $file: unparsed line: $line"
+      }
+      lappend steps $fields
+    }
+    if {![llength $steps]} {
       error "vt: $file: unparsed line: $line"
     }
-    lassign $line name from to batch
-    dict set swaps $name [list $from $to $batch]
+    dict set swaps [lindex $line 0] $steps
   }
   close $in
   return $swaps
@@ -214,9 +238,27 @@ proc read_swaps {file} {
 proc write_swaps {file swaps} {
   set out [open $file w]
   foreach name [lsort [dict keys $swaps]] {
-    puts $out "$name [dict get $swaps $name]"
+    set steps {}
+    foreach step [dict get $swaps $name] {
+      lappend steps [join $step :]
+    }
+    puts $out "$name [join $steps]"
   }
   close $out
+}
+
+# swaps by flavour, from the start to now
+proc swap_summary {swaps} {
+  set counts [dict create]
+  dict for {name steps} $swaps {
+    set key "[string range [flavour_of [lindex $steps 0 1]] 11 end] to [string range [flavour_of [lindex $steps end 2]] 11 end]"
+    dict incr counts $key
+  }
+  set text {}
+  foreach key [lsort [dict keys $counts]] {
+    lappend text "$key [dict get $counts $key]"
+  }
+  join $text ", "
 }
 
 if {$step eq "measure"} {
@@ -247,29 +289,34 @@ if {$step eq "setup"} {
 
   # A cell moves up once every path through it has the margin and the batch's spare slack. Where an endpoint
   # falls under its floor, the batch's cells on its worst path go back, then those that load its nets.
+  # SLVT cells leak most, so the first pass moves every candidate one step, and the second moves the LVT cells,
+  # those from SLVT included, where their paths still have room
   set batch_index 0
-  foreach spare $vt_slack_steps {
+  foreach {pass spare} [concat {*}[lmap spare $vt_slack_steps {list first $spare}] {*}[lmap spare $vt_slack_steps {list second $spare}]] {
     incr batch_index
     set batch [dict create]
     foreach inst $cells {
       set name [$inst getName]
-      if {[dict exists $swaps $name] || [dict exists $kept $name]} continue
-      if {[cell_slack $inst] < $vt_setup_margin + $spare} continue
+      if {[dict exists $kept $name]} continue
+      if {$pass eq "first" && [dict exists $swaps $name]} continue
       set from [[$inst getMaster] getName]
+      if {$pass eq "second" && [flavour_of $from] ne [lindex $vt_flavours 1]} continue
       set to [higher_vt $from]
+      if {$to eq "" || [cell_slack $inst] < $vt_setup_margin + $spare} continue
       swap $inst $to
-      dict set batch $name [list $from $to $batch_index]
+      dict set batch $name [list $batch_index $from $to]
     }
     set back 0
     while {[llength [set misses [under_floors max $start $vt_setup_margin $vt_setup_tolerance]]]} {
       set undone 0
       foreach miss $misses {
-        foreach group {cells loads} {
+        dict set miss clock [clock_neighbours [dict get $miss cells]]
+        foreach group {cells loads clock near} {
           set names [lsort -unique [dict get $miss $group]]
           set found 0
           foreach name $names {
             if {![dict exists $batch $name]} continue
-            swap [[ord::get_db_block] findInst $name] [lindex [dict get $batch $name] 0]
+            swap [[ord::get_db_block] findInst $name] [lindex [dict get $batch $name] 1]
             dict unset batch $name
             dict set kept $name 1
             incr found
@@ -279,19 +326,32 @@ if {$step eq "setup"} {
         }
       }
       if {!$undone} {
+        # no cell of the batch on the endpoints' paths, their nets or their clock nets: the whole batch goes back
         set miss [lindex $misses 0]
-        error "vt: [llength $misses] setup endpoints under their floors hold no cell of batch $batch_index, first\
-          [dict get $miss endpoint] at [dict get $miss slack] ps"
+        puts $log [format "batch %d: %s at %.2f ps under its floor with no batch cell near it, batch undone" \
+          $batch_index [dict get $miss endpoint] [dict get $miss slack]]
+        if {![dict size $batch]} {
+          error "vt: [llength $misses] setup endpoints under their floors with batch $batch_index undone, first\
+            [dict get $miss endpoint] at [dict get $miss slack] ps"
+        }
+        dict for {name step} $batch {
+          swap [[ord::get_db_block] findInst $name] [lindex $step 1]
+          dict set kept $name 1
+          incr undone
+        }
+        set batch [dict create]
       }
       incr back $undone
     }
-    set swaps [dict merge $swaps $batch]
-    puts $log [format "batch %d, spare %3d ps: %5d tried, %4d kept back, SS setup WNS %.1f ps" $batch_index $spare \
+    dict for {name step} $batch {
+      dict lappend swaps $name $step
+    }
+    puts $log [format "batch %d, %s pass, spare %3d ps: %5d tried, %4d kept back, SS setup WNS %.1f ps" $batch_index $pass $spare \
       [expr {[dict size $batch] + $back}] $back [expr {1e12 * [sta::worst_slack_cmd max]}]]
     flush $log
   }
   write_swaps $build/vt_swaps_setup.tsv $swaps
-  puts $log "setup: [dict size $swaps] swapped, [dict size $kept] kept for setup"
+  puts $log "setup: [dict size $swaps] cells swapped ([swap_summary $swaps]), [dict size $kept] kept for setup"
   puts $log "setup: [timing_figures]"
   puts $log "setup: [vt_mix]"
   close $log
@@ -324,7 +384,7 @@ if {$step eq "hold"} {
       set back 0
       foreach name [lsort -unique $names] {
         if {![dict exists $swaps $name]} continue
-        swap [[ord::get_db_block] findInst $name] [lindex [dict get $swaps $name] 0]
+        swap [[ord::get_db_block] findInst $name] [lindex [dict get $swaps $name] 0 1]
         dict unset swaps $name
         incr back
       }
@@ -334,39 +394,45 @@ if {$step eq "hold"} {
     }
 
     set latest 0
-    dict for {name swap} $swaps {
-      set latest [expr {max($latest, [lindex $swap 2])}]
+    dict for {name steps} $swaps {
+      set latest [expr {max($latest, [lindex $steps end 0])}]
     }
     if {!$latest} {
       error "vt: $endpoint at [format %.2f $slack] ps is under its hold floor of [format %.2f $floor] ps with every swap undone"
     }
     set batch {}
-    dict for {name swap} $swaps {
-      if {[lindex $swap 2] == $latest} {
+    dict for {name steps} $swaps {
+      if {[lindex $steps end 0] == $latest} {
         lappend batch $name
       }
     }
+    set batch [lsort $batch]
     foreach name $batch {
-      swap [[ord::get_db_block] findInst $name] [lindex [dict get $swaps $name] 0]
+      swap [[ord::get_db_block] findInst $name] [lindex [dict get $swaps $name] end 1]
     }
     set kept 0
     set size [expr {[llength $batch] / 2}]
     while {$size >= 1} {
-      set part [lrange [lsort $batch] 0 $size-1]
+      set part [lrange $batch 0 $size-1]
       foreach name $part {
-        swap [[ord::get_db_block] findInst $name] [lindex [dict get $swaps $name] 1]
+        swap [[ord::get_db_block] findInst $name] [lindex [dict get $swaps $name] end 2]
       }
       if {![llength [under_floors min $start $vt_hold_margin $vt_hold_tolerance]]} {
         set kept $size
         break
       }
       foreach name $part {
-        swap [[ord::get_db_block] findInst $name] [lindex [dict get $swaps $name] 0]
+        swap [[ord::get_db_block] findInst $name] [lindex [dict get $swaps $name] end 1]
       }
       set size [expr {$size / 2}]
     }
-    foreach name [lrange [lsort $batch] $kept end] {
-      dict unset swaps $name
+    foreach name [lrange $batch $kept end] {
+      set steps [lrange [dict get $swaps $name] 0 end-1]
+      if {[llength $steps]} {
+        dict set swaps $name $steps
+      } else {
+        dict unset swaps $name
+      }
     }
     lappend undone_batches $latest [expr {[llength $batch] - $kept}]
     puts $log [format "%s: hold %.2f ps still under %.2f ps, batch %d undone, %d of its %d cells applied again" \
@@ -374,7 +440,7 @@ if {$step eq "hold"} {
   }
   write_swaps $::env(VT_SWAPS_OUT) $swaps
   puts $log "hold $mode: $taken cells taken back, batches undone (batch, cells): [expr {[llength $undone_batches] ? $undone_batches : {none}}]"
-  puts $log "hold $mode: [dict size $swaps] swaps kept"
+  puts $log "hold $mode: [dict size $swaps] cells swapped ([swap_summary $swaps])"
   puts $log "hold $mode: [timing_figures]"
   puts $log "hold $mode: [vt_mix]"
   close $log
