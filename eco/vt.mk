@@ -18,11 +18,11 @@ VT_SIGNOFF := build/signoff/seoul_trk_vt
 # swaps change no wire, so they serve release 1.2 as well
 VT_PARASITICS_RUN := build/signoff/seoul_trk_eco.parasitics
 VT_SPEF = $(VT_PARASITICS_RUN)/parasitics/$(1).spef
+VT_SPEFS = $(foreach corner,SS FF TT,$(call VT_SPEF,$(corner)))
 
 $(VT_BUILD)/parasitics.sig: $(ECO_TOP)/6_final.def signoff/seoul_trk_eco.toml FORCE
 	$(stamp)
-$(call VT_SPEF,SS) $(call VT_SPEF,FF) $(call VT_SPEF,TT) &: $(VT_BUILD)/parasitics.sig $(ECO_DESIGN) $(ECO_NETLIST) \
-  $(ECO_TOP)/6_final.gds
+$(VT_SPEFS) &: $(VT_BUILD)/parasitics.sig | $(ECO_DESIGN) $(ECO_NETLIST) $(ECO_TOP)/6_final.gds
 	signoff run signoff/seoul_trk_eco.toml --only parasitics -j $(SIGNOFF_CORES) --out $(VT_PARASITICS_RUN) \
 	  > $(VT_BUILD)/parasitics.log 2>&1 || { tail -20 $(VT_BUILD)/parasitics.log; exit 1; }
 	@tail -1 $(VT_BUILD)/parasitics.log
@@ -47,8 +47,9 @@ vt_measure = $(call vt_stage,$(1),flow/vt_eco/vt.tcl,VT_STEP=measure VT_FROM=$(2
 
 VT_SCRIPT_INPUTS := flow/vt_eco/vt.tcl $(VT_SETTINGS) $(VT_SDC_func) $(VT_SDC_shift) $(VT_BUILD)/parasitics.sig
 
-# each endpoint's slack before any swap: setup at SS, hold at FF in both modes
-$(VT_TOP)/start.sig: $(VT_SCRIPT_INPUTS) $(VT_START) FORCE
+# each endpoint's slack before any swap: setup at SS, hold at FF in both modes; a stage starts once sign-off's
+# parasitics are there, and runs again when their layout changes
+$(VT_TOP)/start.sig: $(VT_SCRIPT_INPUTS) $(VT_START) FORCE | $(VT_SPEFS)
 	$(stamp)
 $(VT_TOP)/start_setup_func.txt: $(VT_TOP)/start.sig
 	$(call vt_measure,start_setup_func,$(VT_START),SS,func,$@)
@@ -56,20 +57,20 @@ $(VT_TOP)/start_hold_%.txt: $(VT_TOP)/start.sig
 	$(call vt_measure,start_hold_$*,$(VT_START),FF,$*,$@)
 
 # the swaps by setup slack at SS, then hold at FF in func and in shift, each in a session of its own
-$(VT_TOP)/1_setup.sig: $(VT_SCRIPT_INPUTS) $(VT_START) $(VT_TOP)/start_setup_func.txt FORCE
+$(VT_TOP)/1_setup.sig: $(VT_SCRIPT_INPUTS) $(VT_START) $(VT_TOP)/start_setup_func.txt FORCE | $(VT_SPEFS)
 	$(stamp)
 $(VT_TOP)/1_setup.odb: $(VT_TOP)/1_setup.sig
 	$(call vt_stage,1_setup,flow/vt_eco/vt.tcl,VT_STEP=setup VT_FROM=$(VT_START) VT_CORNER=SS \
 	  VT_SPEF=$(call VT_SPEF,SS) VT_START=$(VT_TOP)/start_setup_func.txt VT_TO=$@)
 
-$(VT_TOP)/2_hold_func.sig: $(VT_SCRIPT_INPUTS) $(VT_TOP)/1_setup.odb $(VT_TOP)/start_hold_func.txt FORCE
+$(VT_TOP)/2_hold_func.sig: $(VT_SCRIPT_INPUTS) $(VT_TOP)/1_setup.odb $(VT_TOP)/start_hold_func.txt FORCE | $(VT_SPEFS)
 	$(stamp)
 $(VT_TOP)/2_hold_func.odb: $(VT_TOP)/2_hold_func.sig
 	$(call vt_stage,2_hold_func,flow/vt_eco/vt.tcl,VT_STEP=hold VT_MODE=func VT_FROM=$(VT_TOP)/1_setup.odb \
 	  VT_CORNER=FF SDC=$(VT_SDC_func) VT_SPEF=$(call VT_SPEF,FF) VT_START=$(VT_TOP)/start_hold_func.txt \
 	  VT_SWAPS=$(VT_TOP)/vt_swaps_setup.tsv VT_SWAPS_OUT=$(VT_TOP)/vt_swaps_func.tsv VT_TO=$@)
 
-$(VT_TOP)/3_hold_shift.sig: $(VT_SCRIPT_INPUTS) $(VT_TOP)/2_hold_func.odb $(VT_TOP)/start_hold_shift.txt FORCE
+$(VT_TOP)/3_hold_shift.sig: $(VT_SCRIPT_INPUTS) $(VT_TOP)/2_hold_func.odb $(VT_TOP)/start_hold_shift.txt FORCE | $(VT_SPEFS)
 	$(stamp)
 $(VT_TOP)/3_hold_shift.odb: $(VT_TOP)/3_hold_shift.sig
 	$(call vt_stage,3_hold_shift,flow/vt_eco/vt.tcl,VT_STEP=hold VT_MODE=shift VT_FROM=$(VT_TOP)/2_hold_func.odb \
@@ -95,7 +96,7 @@ vt-layout: $(VT_TOP)/6_final.odb
 vt-gds: $(VT_TOP)/6_final.gds
 
 # every endpoint against its floor after the swaps, read as before them
-$(VT_TOP)/end.sig: $(VT_SCRIPT_INPUTS) $(VT_TOP)/6_final.odb FORCE
+$(VT_TOP)/end.sig: $(VT_SCRIPT_INPUTS) $(VT_TOP)/6_final.odb FORCE | $(VT_SPEFS)
 	$(stamp)
 $(VT_TOP)/end_setup_func.txt: $(VT_TOP)/end.sig
 	$(call vt_measure,end_setup_func,$(VT_TOP)/6_final.odb,SS,func,$@)
