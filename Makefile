@@ -162,3 +162,4 @@ FORCE:
 include scripts/arrays.mk
 include eco/eco.mk
 include eco/vt.mk
+include scripts/glitch.mk
