@@ -36,6 +36,26 @@ seoul_trk_eco,setup_slack_ns,0.023996
 seoul_trk_eco,synth_cells,41726
 seoul_trk_eco,timed_endpoints,46250
 seoul_trk_eco,wire_length_um,639472
+seoul_trk_vt,bench_iteration_cycles,634
+seoul_trk_vt,bench_lane_rate,0.9552
+seoul_trk_vt,bench_power_from_ns,31252.7
+seoul_trk_vt,bench_power_to_ns,31581.7
+seoul_trk_vt,bench_rotation_departure,23934
+seoul_trk_vt,bench_update_cycles,53
+seoul_trk_vt,cell_area_um2,8721.03
+seoul_trk_vt,cell_leakage_per_cell_nw,0.815192
+seoul_trk_vt,core_area_um2,194341
+seoul_trk_vt,die_area_um2,194891
+seoul_trk_vt,excepted_endpoints,5400
+seoul_trk_vt,exceptions,16
+seoul_trk_vt,hold_slack_ns,0.012916
+seoul_trk_vt,max_delays_ns,10.94
+seoul_trk_vt,period_ns,0.94
+seoul_trk_vt,power_mw,269.288
+seoul_trk_vt,setup_slack_ns,0.024522
+seoul_trk_vt,synth_cells,41726
+seoul_trk_vt,timed_endpoints,46250
+seoul_trk_vt,wire_length_um,639472
 trk_cam,bench_iteration_cycles,629
 trk_cam,bench_lane_rate,0.9552
 trk_cam,bench_power_from_ns,31252.7
