@@ -161,6 +161,10 @@ $(GLITCH_BUILD)/power_seoul_trk.txt: $(addprefix $(GLITCH_BUILD)/seoul_trk/workl
 		--summary $(GLITCH_BUILD)/seoul_trk/summary.json; } > $@.part || { cat $@.part; exit 1; }
 	@mv $@.part $@
 
+# the IR power of each instance comes with the level's table
+$(GLITCH_BUILD)/trk_cam/ir_power.tsv $(GLITCH_BUILD)/trk_cam/ir_power_signoff.tsv: $(GLITCH_BUILD)/power_trk_cam.txt ;
+$(GLITCH_BUILD)/seoul_trk/ir_power.tsv $(GLITCH_BUILD)/seoul_trk/ir_power_signoff.tsv: $(GLITCH_BUILD)/power_seoul_trk.txt ;
+
 $(GLITCH_BUILD)/units_%.txt: $(addprefix $(GLITCH_BUILD)/seoul_trk/%/,power_delayed.tsv power_zero.tsv) scripts/glitch_power.py scripts/array_power.py
 	{ cat $(GLITCH_BUILD)/seoul_trk/$*/activity.txt && $(call glitch_table,seoul_trk,$*,$(lastword $(subst =, ,$(filter $*=%,$(GLITCH_UNIT_WINDOWS))))) \
 		--partition $(GLITCH_BUILD)/trk_cam/summary.json; } > $@.part || { cat $@.part; exit 1; }
