@@ -6,8 +6,10 @@ and who had only the requirements and the plan. Each finding below is a case
 worked through the plan that fails, with its severity, the fix taken into the
 specification and the test or run that covers it. Findings S1 to S5 come from
 a second reading of the plan and the requirements, and E1 from the drift run
-of the model after release 1.0, fixed by the ECO of release 1.1. Bench runs are
-named as in ``tb/README.rst``.
+of the model after release 1.0, fixed by the ECO of release 1.1. Findings G1
+to G5 come from a reading of the plan of release 1.2, the Vt recovery of
+release 1.1's routed top with the arrays' glitch power. Bench runs are named
+as in ``tb/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +174,65 @@ named as in ``tb/README.rst``.
        ``max |R^T R - I|`` passes 1e-4 or the tracking error of the last 48
        of 300 frames passes twice that of the first 48), the testbench's long
        tracking case and its assertion on the orthogonality of every pose.
+   * - G1
+     - A new hold rule written into the flow's Vt stage or a level's settings
+       reruns that stage for both levels of release 1.0, whose swaps and
+       netlists then change: release 1.0's manifest fails, and since the
+       partition's timing view feeds the ECO top's synthesis, so does
+       release 1.1's.
+     - high
+     - Release 1.2's Vt ECO has its own script and settings
+       (``flow/vt_eco/``). The flow's Vt stage, the levels' settings, the
+       SDCs and the IR scripts stay byte for byte.
+     - ``make check-base`` and ``make check-release-1-1`` in the release
+       run (``runs/vt_release_1_2.rst``).
+   * - G2
+     - The flow's stage takes back the swapped cells on the shortest path's
+       nets and both clock nets, and release 1.1's ``SI`` endpoint (13.4 to
+       13.1 ps against a 15 ps guard) stayed down: the guard stops on an
+       endpoint that signs off at +12.9 ps against a bar of 0.
+     - high
+     - Each endpoint at FF is held to min(15 ps, its starting slack) less
+       0.5 ps, in func and shift. Where taking back does not restore it, the
+       batch is undone, applied again halved until it passes, and the stage
+       goes on.
+     - The stage's report of endpoints under their floors (``make
+       vt-floors``, none), sign-off's hold at FF, and a trial with tighter
+       tolerances in ``runs/vt_release_1_2.rst``.
+   * - G3
+     - A floor of min(40 ps, worst slack) less 0.5 ps for the whole level
+       lets a path that starts at 45 ps end near 16 ps, which flat timing,
+       up to 23 ps worse than the top alone, could fail.
+     - high
+     - Each endpoint is held to min(40 ps, its own starting slack) less
+       0.5 ps at SS.
+     - ``make vt-floors`` and ``make vt-flat-timing`` in the release run;
+       sign-off's setup.
+   * - G4
+     - The glitch harness lives in ``tb/glitch/`` and covers one array; every
+       other array needs new wrappers there, and editing a locked file fails
+       ``signoff lock``.
+     - medium
+     - The lock holds only the sign-off bench: ``tb/`` without ``glitch/``
+       and its README, and the bench, unit and mutant patches in ``eco/``.
+     - ``signoff lock`` at the head of the tree.
+   * - G5
+     - The one-array method synthesizes the array alone with unwired TT
+       delays and drives every input 20 ps after the edge, so it leaves out
+       the skewed arrivals that cause most glitches; the top's units may sit
+       idle in the window; and the IR maps scale sign-off's drop without
+       glitches. The top reads 1.75% of its 1.9% share, so glitches adding
+       more than about 80% to the arrays' toggles would break it while
+       sign-off still passes.
+     - high
+     - The routed netlists of one partition and of the top are simulated
+       with delays from sign-off's typical parasitics over the workload
+       window, the units also where they work, and the per-instance power
+       with glitches goes into an IR solve judged against 0.5%, 1.9% and 3%
+       stacked at 1.25 times that power.
+     - ``runs/glitch_power.rst`` (``make glitch-power``, ``make glitch-ir``,
+       ``make glitch-bad``): glitch shares 17 to 22%, the top's VSS at
+       1.82% of its 1.9% share with glitches.
 
 The reviewers confirmed the memory layout (1,500 tiles, 250 words a bank,
 four distinct banks for every footprint on both maps), the partition area at

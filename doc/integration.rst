@@ -14,8 +14,14 @@ recovery and from the last sign-off run of each level. ``make signoff``
 builds them after both levels have signed off. ``make handoff-eco`` collects
 release 1.1's views into ``build/handoff_eco`` under the same names: the
 partition's are release 1.0's, and the top's come from the ECO's database
-(``runs/eco_release_1_1.rst``), which has no Vt recovery. Each manifest lists
-every other file of its folder and is checked as it is written.
+(``runs/eco_release_1_1.rst``), which has no Vt recovery. ``make handoff-vt``
+collects release 1.2's views into ``build/handoff_vt`` the same way: the
+top's netlist, SPEF, GDS and Liberty at SS, TT and FF are written again from
+the database after its Vt ECO, its LEF is release 1.1's, since no shape
+changed, and the partition's views are release 1.0's
+(``runs/vt_release_1_2.rst``). Each manifest lists every other file of its
+folder and is checked as it is written, and release 1.2's is
+``runs/handoff_release_1_2.sha256``.
 
 .. list-table::
    :header-rows: 1

@@ -991,10 +991,16 @@ partition's standard-cell power and 11% of its power with the SRAMs, and
 across the block 28.1 mW of 269.6 mW (10.4%). The top's units are idle in
 that window, since it lies in the sampling phase, and draw only leakage and
 clock pin power (0.12 mW). Sign-off's activity comes from a run without cell delays,
-so it leaves glitches out. One warp multiplier run with its TT delays over
-the same window toggled its internal nets 35% more than without delays, and
-none of that reached its registered outputs, so the arrays' own power may
-be up to 1.5 times the figure above (``runs/array_power.rst``).
+so it leaves glitches out. The routed netlists of one partition and of the
+top, run with delays from sign-off's typical parasitics over the same window,
+give each kind of partition array a glitch share of 17 to 21% of its power
+(7.06 mW without glitches, 8.67 mW with), and the top's units 16 to 22%
+where they work, in the pose update and the next keyframe's Jacobian rows.
+The peak power with glitches is about 4.2% over sign-off's at both levels,
+and the IR drop at 1.25 times that peak stays within the levels' shares and
+3% stacked (``runs/glitch_power.rst``). Balancing the arrays would save at
+most their 1.6 mW of glitch power per partition; a register stage at
+mid-depth would cost more than it saves.
 
 Every partition multiplier and the interpolator tree end in registers in
 the final netlists. Their operands come straight from registers, except the

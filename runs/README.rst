@@ -233,6 +233,50 @@ SRAMs and, for the top, without the partitions.
      - 0
      - 38,903, 40,332, 41,726
      - 178.4 x 182.5, 509.8 x 382.3
+   * - Vt ECO on release 1.1's routed top, one step a cell (``make vt-gds``)
+     - ``a820d0e``
+     - ``seoul_trk``
+     - GDS, on sign-off's parasitics
+     - +23.7
+     - 0
+     - +12.9 ps at FF
+     - not run
+     - not run
+     - 41,732, 56,553
+     - 509.8 x 382.3
+   * - ``signoff run signoff/seoul_trk_vt.toml --record`` on that layout
+     - ``a820d0e`` layout
+     - ``seoul_trk_vt``
+     - sign-off, FAIL on the leakage goal (0.8777 nW a cell over 0.8657)
+     - +24.3
+     - 0
+     - +12.9 ps at FF
+     - 0
+     - 0
+     - 41,726, 56,553
+     - 509.8 x 382.3
+   * - Vt ECO with a second pass of LVT to RVT (``make vt-gds``)
+     - ``73a5932``
+     - ``seoul_trk``
+     - GDS, on sign-off's parasitics
+     - +23.9
+     - 0
+     - +12.9 ps at FF
+     - not run
+     - not run
+     - 41,732, 56,553
+     - 509.8 x 382.3
+   * - ``signoff run signoff/seoul_trk_vt.toml --record``
+     - ``73a5932`` layout, recorded at ``101c31b``
+     - ``seoul_trk_vt``
+     - sign-off, PASS (30 checks), figures recorded
+     - +24.5
+     - 0
+     - +12.9 ps at FF
+     - 0
+     - 0
+     - 41,726, 56,553
+     - 509.8 x 382.3
 
 Records
 -------
@@ -268,6 +312,11 @@ Records
 - ``release_1_1.rst``: the release run of release 1.1.
 - ``eco_release_1_1.rst``: the ECO of release 1.1, the first attempt on the
   released placement, the second on the base's floorplan, and its sign-off.
+- ``vt_release_1_2.rst``: the Vt ECO of release 1.2 on release 1.1's routed
+  top, its checks, before-and-after figures and sign-off.
+- ``glitch_power.rst``: the multiply arrays' glitch power on the routed
+  netlists of the partition and of release 1.2's top, and the IR with it.
+- ``handoff_release_1_2.sha256``: the manifest of release 1.2's hand-off.
 
 Pictures
 --------
@@ -280,4 +329,5 @@ the IR maps at 1.25 times peak power of the release run, drawn by
 ``make ir-maps``. ``seoul_trk_eco.png`` shows the routed ECO of release 1.1
 with its new registers marked, and ``seoul_trk_eco_placed.png`` the first
 attempt with the cells that it added to the released placement
-(``make eco-picture``).
+(``make eco-picture``). ``seoul_trk_vt.png`` shows release 1.2's routed top
+with its swapped cells marked (``make vt-picture``).

@@ -59,3 +59,17 @@ partition does not match.
 The machine of the second run also ran a sign-off recording run on eight
 cores for its first 20 minutes, so its figures are, if anything, slower than
 on a quiet machine.
+
+Releases 1.1 and 1.2
+--------------------
+
+Release 1.1 added four steps: ``make ci-eco`` (the ECO configuration's lock,
+design and bench, and its early check on the patched top's synthesized
+netlist), the patched top's proof against its RTL, and the long tracking run
+with its failing copy on release 1.0. The CI run on landing commit
+``df2099c`` passed in 1,156 s (19 min 16 s), as the CI service reported it;
+its step times were not kept, so the 261 s over ``c10ca5a`` are not split by
+step. Release 1.2 adds one step, ``make check-vt-scripts``, which runs the Vt
+stage's three checks on the small inputs of ``tests/vt`` in under a second.
+The checks that need release 1.2's routed top, and its parasitics from
+sign-off, run in ``make signoff``, since building them takes about 25 minutes.
