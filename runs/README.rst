@@ -277,6 +277,18 @@ SRAMs and, for the top, without the partitions.
      - 0
      - 41,726, 56,553
      - 509.8 x 382.3
+   * - ``make signoff RELEASE=1`` (clean clone, release 1.2)
+     - ``101c31b``
+     - ``trk_cam``, ``seoul_trk_vt``
+     - sign-off with release bars, PASS for both, records matched, releases
+       1.0 and 1.1 matched their manifests, own checks 21 of 21
+     - +23.8, +24.5
+     - 0
+     - +6.9 and +12.9 ps at FF
+     - 0
+     - 0
+     - 38,903, 41,726
+     - 178.4 x 182.5, 509.8 x 382.3
 
 Records
 -------
@@ -317,6 +329,7 @@ Records
 - ``glitch_power.rst``: the multiply arrays' glitch power on the routed
   netlists of the partition and of release 1.2's top, and the IR with it.
 - ``handoff_release_1_2.sha256``: the manifest of release 1.2's hand-off.
+- ``release_1_2.rst``: the release run of release 1.2.
 
 Pictures
 --------
