@@ -163,3 +163,5 @@ include scripts/arrays.mk
 include eco/eco.mk
 include eco/vt.mk
 include scripts/glitch.mk
+include eco/release_1_2.mk
+include grade_1200/grade.mk

@@ -1,0 +1,51 @@
+# release 2.0: the 1.2 GHz speed grade, trk_cam_1200 and seoul_trk_1200
+# Its RTL, constraints, flow scripts and settings live in grade_1200/ and build in build/grade_1200/.
+# The bench is release 1.1's, from the patched copy that eco/eco.mk makes, run at the grade's period.
+
+include tools/grade_1200.mk
+
+GRADE := grade_1200
+GRADE_BUILD := build/grade_1200
+GRADE_PERIOD_NS := 0.833
+GRADE_LEVELS := trk_cam seoul_trk
+GRADE_DESIGNS := $(foreach level,$(GRADE_LEVELS),$(GRADE_BUILD)/$(level)_1200.json)
+
+# the top is synthesized against the grade's own partition view, once there is one
+GRADE_PARTITION_LIB ?= $(GRADE_BUILD)/trk_cam/views/trk_cam_slow.lib
+
+.PHONY: grade-designs grade-synth grade-sim
+
+# design files: the grade's RTL with release 1.1's bench and test cases
+$(GRADE_BUILD)/%_1200.json: designs/%.json $(GRADE)/design.py scripts/design_files.py $(ECO_SRC)/ready $(wildcard $(GRADE)/rtl/*.sv)
+	python3 $(GRADE)/design.py $< $@ $(ECO_SRC) $(GRADE_PERIOD_NS)
+
+grade-designs: $(GRADE_DESIGNS)
+
+grade_rtl = $(shell python3 scripts/design_files.py get $(GRADE_BUILD)/$(1)_1200.json files)
+
+# synthesis
+grade_synth_inputs = tools/synth_grade_1200.tcl tools/grade_1200.mk tools/tools.mk flow/kit.tcl $(GRADE)/constraints/$(1)_func.sdc \
+	$(GRADE_BUILD)/$(1)_1200.json $(call grade_rtl,$(1))
+
+$(GRADE_BUILD)/trk_cam/synth/inputs.sig: $(GRADE_BUILD)/trk_cam_1200.json FORCE
+	@scripts/stamp $@ $(call grade_synth_inputs,trk_cam)
+
+$(GRADE_BUILD)/seoul_trk/synth/inputs.sig: $(GRADE_BUILD)/seoul_trk_1200.json FORCE | $(GRADE_PARTITION_LIB)
+	@scripts/stamp $@ $(call grade_synth_inputs,seoul_trk) $(GRADE_PARTITION_LIB)
+
+$(GRADE_BUILD)/%/synth/netlist.v: $(GRADE_BUILD)/%/synth/inputs.sig
+	rm -f $@
+	$(call synthesize_grade,$*,$(@D),$(GRADE)/constraints/$*_func.sdc,$(if $(filter seoul_trk,$*),$(GRADE_PARTITION_LIB)),$(call grade_rtl,$*))
+
+grade-synth: $(foreach level,$(GRADE_LEVELS),$(GRADE_BUILD)/$(level)/synth/netlist.v)
+
+# bench runs on the grade's RTL at its period
+grade-sim: $(GRADE_BUILD)/seoul_trk_1200.json
+	@mkdir -p $(GRADE_BUILD)/sim
+	@{ python3 scripts/design_files.py get $< files; ls tb/models/*.v $(KIT_CELL_MODELS); \
+	  python3 scripts/design_files.py get $< bench.files; } > $(GRADE_BUILD)/sim/files.f
+	@python3 scripts/design_files.py get $< bench.plusargs | while read -r run; do \
+		log=$(GRADE_BUILD)/sim/$$(echo "$$run" | sed 's/ +cases=.*//' | tr -c 'A-Za-z0-9=.,\n' '_').log; \
+		echo "$$run"; \
+		$(call simulate,$(GRADE_BUILD)/sim/files.f,$(BENCH_TOP),$$run +period_ns=$(GRADE_PERIOD_NS),$$log) || exit 1; \
+	done
