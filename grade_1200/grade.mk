@@ -49,3 +49,4 @@ grade-sim: $(GRADE_BUILD)/seoul_trk_1200.json
 		echo "$$run"; \
 		$(call simulate,$(GRADE_BUILD)/sim/files.f,$(BENCH_TOP),$$run +period_ns=$(GRADE_PERIOD_NS),$$log) || exit 1; \
 	done
+include grade_1200/flow.mk

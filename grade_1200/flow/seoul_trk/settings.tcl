@@ -1,0 +1,127 @@
+set design seoul_trk
+set partition_views [file dirname $::env(BUILD_DIR)]/trk_cam/views
+set block_lefs [list $partition_views/trk_cam.lef]
+set block_libs [dict create]
+foreach {corner view} {SS slow FF fast TT typical} {
+  dict set block_libs $corner [list $partition_views/trk_cam_$view.lib]
+}
+
+# floorplan
+set partition_master trk_cam
+# column and row of each camera's partition: 0 south-west, 1 north-west, 2 south-east, 3 north-east
+set partition_slots {0 {0 0} 1 {0 1} 2 {1 0} 3 {1 1}}
+set channel_limit 12.0
+set aspect [expr {4.0 / 3.0}]
+# release 1.2's die in um, whose outline and pins the speed grade keeps
+set frozen_die {509.76 382.32}
+# strip along the south edge where the top joins die pins to the partitions' stream pins
+set south_foot 5.4
+# band along the south edge and the mouth of H without rows, clear of the pins
+set pin_edge_margin 1.08
+set sram_master fakeram7_2048x39
+set sram_halo 2.0
+set macro_orientations {trk_cam R0 fakeram7_2048x39 {R180 MX}}
+set min_logic_band 100.0
+set pin_channel_share 0.5
+# the grid has M6 straps across H, so the west pins keep to M4
+set pin_layers_hor {M4}
+set pin_layers_ver {M5 M7}
+set tap_distance 25
+# ports on the south edge, west to east, and the partition whose stream each group feeds
+set south_groups {
+  cam0 {cam0_*} partition0
+  cam1 {cam1_*} C1
+  cam2 {cam2_*} partition2
+  cam3 {cam3_*} C2
+  rec {rec_*} column
+  pose {pose_*} column
+}
+set west_pins {core_clk ring_clk core_rst_n ring_rst_n ring_in* ring_out* scan_*}
+
+# scan
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains {core_clk {16 17} ring_clk {18}}
+set sync_first_stage {\.meta(_reg)?(\[[0-9]+\])?(_reg)?(\$.*)?$}
+set scan_strip 10.0
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 2.7
+set m5_offset 0.6
+set m6_width 0.288
+set m6_pitch 5.4
+set m6_offset 1.0
+set m7_width 0.544
+set m7_pitch 2.7
+set m7_offset 1.5
+# M7 straps every 2.7 um rather than 10.8, and M8 and M9 at 2 um, the widest that the technology LEF allows,
+# because the partitions draw nearly all of the die's current through their M6 pins, where the first sign-off
+# run of the top read 3.1% of drop against 1.9%.
+set m8_width 2.0
+set m8_pitch 6.0
+set m8_offset 2.0
+set m9_width 2.0
+set m9_pitch 6.0
+set m9_offset 2.0
+# via cut pitches that keep V6 and V8 arrays within the rule deck's spacing
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set bump_pitch 50.0
+set bump_first 25.0
+set bump_size 16.0
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.6
+# SLVT is capped at 32% of cells, and placement leaves two points of that to the repairs after it
+set slvt_share_max 0.30
+
+# IR estimate at typical, each partition drawing what its own estimate gives
+# Until the workload's activity is read, every net toggles in this share of cycles.
+set ir_activity 0.2
+set ir_scale 1.25
+set ir_limit_pct 1.9
+set supply_volts 0.7
+set sram_power_mw {fakeram7_2048x39 1.4}
+set partition_power_file [file dirname $::env(BUILD_DIR)]/trk_cam/reports/3_place_power.txt
+set bump_file signoff/seoul_trk_1200_bumps.toml
+
+# clock tree
+# Clock wires are estimated on M5 (19 ohm per mm), not at the platform's 51 ohm per mm blend.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+# at SS, so that the clock pins stay under 60 ps at typical
+set clock_max_slew 75
+set clock_cluster_size 24
+set sram_clock_pin clk
+# the trunk along H to the partitions' core_clk pins
+set trunk_clock core_clk
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_pad_buffer BUFx4_ASAP7_75t_L
+set trunk_pad_limit 16
+set trunk_repeater_distance 100
+set setup_margin 10
+set hold_margin 15
+# hold kept above the margin at the die outputs when the ECO trims their hold buffers, in ps
+set eco_hold_guard 15
+
+# routing
+# seconds after which a detailed route that has not closed is stopped
+set route_time_limit 2400
+
+# Vt recovery
+# Cells move to a higher Vt only where every path through them keeps this setup slack at SS, in ps. Flat
+# timing read the top's own paths up to 23 ps worse than the top alone, since the partitions' registers are
+# clocked 36 ps ahead of the top's, and the router's extracted slack read 3 ps over sign-off's.
+set vt_setup_margin 40
+# Where the level starts under the margin, its worst slack may give this much, in ps, since a swapped cell's
+# input capacitance also moves its driver on paths that do not pass through it.
+set vt_setup_tolerance 0.5
+# spare slack beyond the margin that each batch asks of a cell, in ps, largest first
+set vt_slack_steps {200 120 80 50 30 15 5}
+# endpoints whose hold slack at FF is kept from before the swaps, in ps
+set vt_hold_watch 40
