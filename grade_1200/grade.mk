@@ -13,7 +13,7 @@ GRADE_DESIGNS := $(foreach level,$(GRADE_LEVELS),$(GRADE_BUILD)/$(level)_1200.js
 # the top is synthesized against the grade's own partition view, once there is one
 GRADE_PARTITION_LIB ?= $(GRADE_BUILD)/trk_cam/views/trk_cam_slow.lib
 
-.PHONY: grade-designs grade-synth grade-sim
+.PHONY: grade-designs grade-synth grade-sim grade-check-targets
 
 # design files: the grade's RTL with release 1.1's bench and test cases
 $(GRADE_BUILD)/%_1200.json: designs/%.json $(GRADE)/design.py scripts/design_files.py $(ECO_SRC)/ready $(wildcard $(GRADE)/rtl/*.sv)
@@ -50,3 +50,10 @@ grade-sim: $(GRADE_BUILD)/seoul_trk_1200.json
 		$(call simulate,$(GRADE_BUILD)/sim/files.f,$(BENCH_TOP),$$run +period_ns=$(GRADE_PERIOD_NS),$$log) || exit 1; \
 	done
 include grade_1200/flow.mk
+
+# cell counts against 1.5 times the planned sizes, and the SLVT share of the latest layout netlist
+GRADE_TARGET_STAGE ?= 3_place
+
+grade-check-targets: $(foreach level,$(GRADE_LEVELS),$(GRADE_BUILD)/$(level)/synth/netlist.v $(GRADE_BUILD)/$(level)/$(GRADE_TARGET_STAGE).v)
+	status=0; $(foreach level,$(GRADE_LEVELS),python3 scripts/check_targets.py --level $(level) \
+		--synth-results $(GRADE_BUILD)/$(level)/synth/results.txt --netlist $(GRADE_BUILD)/$(level)/$(GRADE_TARGET_STAGE).v || status=1;) exit $$status
