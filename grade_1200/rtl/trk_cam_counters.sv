@@ -15,7 +15,8 @@ module trk_cam_counters (
   output logic [15:0] iteration_max
 );
 
-  localparam logic [6:0] QUIET_HOLD = 7'd64;
+  // a quiet low window outlasts one ring read of STATUS (six ring_clk cycles, 60 ns) at 833 ps
+  localparam logic [6:0] QUIET_HOLD = 7'd80;
 
   // sampler events, registered first, so every figure below is taken one cycle late alike
   logic active;
