@@ -107,9 +107,7 @@ $(GRADE_BUILD)/trk_cam/6_final.gds: $(GRADE_BUILD)/trk_cam/6_final.odb $(GRADE)/
 	$(call grade_stream,trk_cam)
 
 # partition views from the routed partition, the abstract and each corner's timing in a session of its own
-# GRADE_VIEW_FROM=3_place gives views of the placed partition, so that the top can be placed before the
-# partition is routed
-GRADE_VIEW_FROM ?= 6_final
+# GRADE_VIEW_FROM (grade.mk) names the partition's stage that its views come from
 $(GRADE_VIEWS)/views.sig: $(GRADE)/flow/views.tcl $(GRADE_SDC_trk_cam) $(GRADE_BUILD)/trk_cam/$(GRADE_VIEW_FROM).odb $(GRADE_SETTINGS_trk_cam) FORCE
 	$(stamp)
 $(GRADE_VIEWS)/trk_cam.lef: $(GRADE_VIEWS)/views.sig

@@ -10,10 +10,12 @@ GRADE_PERIOD_NS := 0.833
 GRADE_LEVELS := trk_cam seoul_trk
 GRADE_DESIGNS := $(foreach level,$(GRADE_LEVELS),$(GRADE_BUILD)/$(level)_1200.json)
 
-# the top is synthesized against the grade's own partition view, once there is one
+# the top is synthesized and laid out against the grade's own partition views, from the partition's clock-tree
+# stage until the partition is routed
+GRADE_VIEW_FROM ?= 4_cts
 GRADE_PARTITION_LIB ?= $(GRADE_BUILD)/trk_cam/views/trk_cam_slow.lib
 
-.PHONY: grade-designs grade-synth grade-sim grade-check-targets
+.PHONY: grade-designs grade-synth grade-sim grade-check-targets grade-units grade-ci-function grade-ci-early
 
 # design files: the grade's RTL with release 1.1's bench and test cases
 $(GRADE_BUILD)/%_1200.json: designs/%.json $(GRADE)/design.py scripts/design_files.py $(ECO_SRC)/ready $(wildcard $(GRADE)/rtl/*.sv)
@@ -57,3 +59,17 @@ GRADE_TARGET_STAGE ?= 3_place
 grade-check-targets: $(foreach level,$(GRADE_LEVELS),$(GRADE_BUILD)/$(level)/synth/netlist.v $(GRADE_BUILD)/$(level)/$(GRADE_TARGET_STAGE).v)
 	status=0; $(foreach level,$(GRADE_LEVELS),python3 scripts/check_targets.py --level $(level) \
 		--synth-results $(GRADE_BUILD)/$(level)/synth/results.txt --netlist $(GRADE_BUILD)/$(level)/$(GRADE_TARGET_STAGE).v || status=1;) exit $$status
+
+# unit bench of the register slice, in both simulators
+grade-units:
+	$(MAKE) -f $(GRADE)/tb/Makefile unit
+
+# continuous integration: lock, design and bench of both levels at the grade's period, and the early
+# constraint checks of the partition's first placement and of the top's synthesized netlist
+grade-ci-function: $(GRADE_DESIGNS)
+	$(foreach level,$(GRADE_LEVELS),signoff run signoff/$(level)_1200.toml -j $(CI_CORES) --only lock,design,bench \
+	  --out build/signoff/$(level)_1200.ci &&) true
+
+grade-ci-early: $(GRADE_BUILD)/trk_cam/3_place_gp.def $(GRADE_BUILD)/seoul_trk/synth/netlist.v $(GRADE_PARTITION_VIEWS)
+	signoff run signoff/trk_cam_1200.toml --early $(GRADE_BUILD)/trk_cam/3_place_gp.def
+	signoff run signoff/seoul_trk_1200.toml --early $(GRADE_BUILD)/seoul_trk/synth/netlist.v
