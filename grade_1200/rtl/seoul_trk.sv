@@ -511,7 +511,13 @@ module seoul_trk (
   );
 
   // feature streams, masked on both sides alike while the partitions enter reset and during bist
-  logic             cam_open;
+  // Each camera has a mask register of its own, so that every ready leaves a flop beside its own pins.
+  logic             streams_open;
+  logic [3:0][63:0] pin_data;
+  logic [3:0][7:0]  pin_frame;
+  logic [3:0]       pin_last;
+  logic [3:0]       pin_valid;
+  logic [3:0]       pin_ready;
   logic [3:0][63:0] cam_data;
   logic [3:0][7:0]  cam_frame;
   logic [3:0]       cam_last;
@@ -519,18 +525,64 @@ module seoul_trk (
   logic [3:0]       cam_ready;
   logic [4:0][7:0]  ring_chain;
 
-  always_ff @(posedge core_clk) begin
-    cam_open <= core_rst_sync_n && !bist_active;
-  end
+  assign streams_open = core_rst_sync_n && !bist_active;
 
-  assign cam_data = {cam3_data, cam2_data, cam1_data, cam0_data};
-  assign cam_frame = {cam3_frame, cam2_frame, cam1_frame, cam0_frame};
-  assign cam_last = {cam3_last, cam2_last, cam1_last, cam0_last};
-  assign cam_valid = {cam3_valid, cam2_valid, cam1_valid, cam0_valid} & {4{cam_open}};
-  assign cam0_ready = cam_ready[0] && cam_open;
-  assign cam1_ready = cam_ready[1] && cam_open;
-  assign cam2_ready = cam_ready[2] && cam_open;
-  assign cam3_ready = cam_ready[3] && cam_open;
+  assign pin_data = {cam3_data, cam2_data, cam1_data, cam0_data};
+  assign pin_frame = {cam3_frame, cam2_frame, cam1_frame, cam0_frame};
+  assign pin_last = {cam3_last, cam2_last, cam1_last, cam0_last};
+  assign pin_valid = {cam3_valid, cam2_valid, cam1_valid, cam0_valid};
+  assign cam0_ready = pin_ready[0];
+  assign cam1_ready = pin_ready[1];
+  assign cam2_ready = pin_ready[2];
+  assign cam3_ready = pin_ready[3];
+
+  // register slices at the foot of the streams that climb a channel
+  localparam logic [3:0] SLICED = 4'b1010;
+
+  for (genvar camera = 0; camera < 4; camera++) begin : g_stream
+    if (SLICED[camera]) begin : g_slice
+      logic cam_open;
+      logic slice_ready;
+      logic unused_empty;
+
+      // The mask also closes a cycle after the partition's ready falls, so that a partition holding a frame keeps
+      // the pin's ready low as it did without the slice. A full slice or one in reset takes the partition as open,
+      // because its own ready is low then and the pin must still open in the fourth cycle after the core reset.
+      always_ff @(posedge core_clk) begin
+        cam_open <= streams_open && (cam_ready[camera] || !slice_ready);
+      end
+
+      assign pin_ready[camera] = slice_ready && cam_open;
+
+      // The slice leaves reset with the partitions' extra stage. Closing the pin for bist leaves its beats in
+      // place, and the partition takes them when it opens again, as it does with its own port registers.
+      trk_stream_slice #(
+        .WIDTH (73)
+      ) u_slice (
+        .clk       (core_clk),
+        .rst_n     (core_rst_q),
+        .in_valid  (pin_valid[camera] && cam_open),
+        .in_ready  (slice_ready),
+        .in_data   ({pin_data[camera], pin_frame[camera], pin_last[camera]}),
+        .out_valid (cam_valid[camera]),
+        .out_ready (cam_ready[camera]),
+        .out_data  ({cam_data[camera], cam_frame[camera], cam_last[camera]}),
+        .empty     (unused_empty)
+      );
+    end else begin : g_direct
+      logic cam_open;
+
+      always_ff @(posedge core_clk) begin
+        cam_open <= streams_open;
+      end
+
+      assign cam_data[camera] = pin_data[camera];
+      assign cam_frame[camera] = pin_frame[camera];
+      assign cam_last[camera] = pin_last[camera];
+      assign cam_valid[camera] = pin_valid[camera] && cam_open;
+      assign pin_ready[camera] = cam_ready[camera] && cam_open;
+    end
+  end
 
   assign ring_chain[0] = ring_to_cam0;
 
