@@ -215,7 +215,7 @@ grade-pictures-routed: $(GRADE_BUILD)/trk_cam/6_final.def $(GRADE_BUILD)/seoul_t
 # floorplan and scan targets of the placed design; GRADE_CHECK_STAGE=3_place_gp checks the first placement
 GRADE_CHECK_STAGE ?= 3_place
 GRADE_CHECK_LEVELS ?= trk_cam seoul_trk
-grade-check-floorplan: $(foreach level,$(GRADE_CHECK_LEVELS),$(GRADE_BUILD)/$(level)/$(GRADE_CHECK_STAGE).odb) $(GRADE_FROZEN_PINS)
+grade-check-floorplan: $(foreach level,$(GRADE_CHECK_LEVELS),$(GRADE_BUILD)/$(level)/$(GRADE_CHECK_STAGE).odb) $(if $(filter seoul_trk,$(GRADE_CHECK_LEVELS)),$(GRADE_FROZEN_PINS))
 	@for level in $(GRADE_CHECK_LEVELS); do \
 	  LEVEL=$$level BUILD_DIR=$(GRADE_BUILD)/$$level STAGE=$(GRADE_CHECK_STAGE) FROZEN_PINS=$(GRADE_FROZEN_PINS) $(PNR) $(GRADE)/scripts/check_floorplan.tcl \
 	    > $(GRADE_BUILD)/$$level/reports/check_floorplan.txt 2>&1; status=$$?; \
@@ -224,7 +224,7 @@ grade-check-floorplan: $(foreach level,$(GRADE_CHECK_LEVELS),$(GRADE_BUILD)/$(le
 	done
 
 # the same check on a damaged copy of each placed level must fail, on each fault that was put in
-grade-check-floorplan-bad: $(foreach level,$(GRADE_CHECK_LEVELS),$(GRADE_BUILD)/$(level)/$(GRADE_CHECK_STAGE).odb) $(GRADE_FROZEN_PINS)
+grade-check-floorplan-bad: $(foreach level,$(GRADE_CHECK_LEVELS),$(GRADE_BUILD)/$(level)/$(GRADE_CHECK_STAGE).odb) $(if $(filter seoul_trk,$(GRADE_CHECK_LEVELS)),$(GRADE_FROZEN_PINS))
 	@for level in $(GRADE_CHECK_LEVELS); do \
 	  report=$(GRADE_BUILD)/$$level/reports/check_floorplan_bad.txt; \
 	  LEVEL=$$level BUILD_DIR=$(GRADE_BUILD)/$$level STAGE=$(GRADE_CHECK_STAGE) $(PNR) tests/cases/floorplan_damage.tcl > $$report 2>&1 \
