@@ -64,11 +64,12 @@ grade-check-targets: $(foreach level,$(GRADE_LEVELS),$(GRADE_BUILD)/$(level)/syn
 grade-units:
 	$(MAKE) -f $(GRADE)/tb/Makefile unit
 
-# continuous integration: lock, design and bench of both levels at the grade's period, and the early
-# constraint checks of the partition's first placement and of the top's synthesized netlist
+# continuous integration: lock, design and bench at the grade's period, and the early constraint checks
+# of the partition's first placement and of the top's synthesized netlist
+# The partition is tested where it stands, in the top's bench, so the bench runs once, under the top.
 grade-ci-function: $(GRADE_DESIGNS)
-	$(foreach level,$(GRADE_LEVELS),signoff run signoff/$(level)_1200.toml -j $(CI_CORES) --only lock,design,bench \
-	  --out build/signoff/$(level)_1200.ci &&) true
+	signoff run signoff/trk_cam_1200.toml -j $(CI_CORES) --only lock,design --out build/signoff/trk_cam_1200.ci
+	signoff run signoff/seoul_trk_1200.toml -j $(CI_CORES) --only lock,design,bench --out build/signoff/seoul_trk_1200.ci
 
 grade-ci-early: $(GRADE_BUILD)/trk_cam/3_place_gp.def $(GRADE_BUILD)/seoul_trk/synth/netlist.v $(GRADE_PARTITION_VIEWS)
 	signoff run signoff/trk_cam_1200.toml --early $(GRADE_BUILD)/trk_cam/3_place_gp.def
