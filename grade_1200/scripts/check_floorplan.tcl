@@ -259,7 +259,8 @@ if {$level eq "trk_cam"} {
 
   # keep-outs: channels and the column's north half take repeaters, the top's logic the column's south half
   if {[dict size $boxes] == 4} {
-    set column_x [expr {[lindex [dict get $boxes 2] 2] + $c1_south}]
+    lassign [site_size $site] site_width
+    set column_x [expr {[lindex [dict get $boxes 2] 2] + [snap_down $channel_limit $site_width]}]
     set areas [list \
       C1 [list [lindex [dict get $boxes 0] 2] [lindex [dict get $boxes 0] 1] [lindex [dict get $boxes 2] 0] $die_y1] \
       C2 [list [lindex [dict get $boxes 2] 2] [lindex [dict get $boxes 0] 1] $column_x $die_y1] \
@@ -295,6 +296,7 @@ if {$level eq "trk_cam"} {
     }
     check "keep-outs" [expr {[llength $uncovered] == 0 && [llength $strays] <= 0.01 * $logic}] \
       "soft blockages over C1, C2, H and the column's north half (missing: $uncovered); [llength $strays] of $logic logic cells there (at most 1%), such as [lrange $strays 0 1]"
+
   }
 
   # pins: south groups in order, the rest on the west edge at the mouth of H, all as release 1.2 has them

@@ -23,7 +23,27 @@ set die_width [snap_up [expr {$aspect * $die_height}] $site_width]
 if {abs($die_width - [lindex $frozen_die 0]) > 1e-6 || abs($die_height - [lindex $frozen_die 1]) > 1e-6} {
   error "floorplan: die of $die_width x $die_height um, release 1.2's is [join $frozen_die { x }] um"
 }
-set column_x [expr {2 * ($partition_width + $channel_x)}]
+
+# die pins as release 1.2 placed them, since the speed grade goes into the same socket
+set shapes {}
+set input [open $::env(FROZEN_PINS)]
+while {[gets $input line] >= 0} {
+  dict lappend shapes [lindex [split $line \t] 0] [lrange [split $line \t] 1 end]
+}
+close $input
+
+# The east partitions stand so that C2 opens at or west of the frozen cam3 pins, which lie partly under the
+# wider south-east partition otherwise, so that their stream leaves the south strip straight into C2.
+set c2_pin_west $die_width
+dict for {name boxes} $shapes {
+  if {![string match $c2_pins $name]} continue
+  foreach box $boxes {
+    set c2_pin_west [expr {min($c2_pin_west, [um [lindex $box 2]])}]
+  }
+}
+set m5_pitch [um [[$tech findLayer M5] getPitch]]
+set east_x [expr {min($partition_width + $channel_x, [snap_down [expr {$c2_pin_west - $partition_width - $m5_pitch}] $site_width])}]
+set column_x [expr {$east_x + $partition_width + $channel_x}]
 set column_width [expr {$die_width - $column_x}]
 
 # record store in the column's north half, pins facing one pin channel
@@ -55,14 +75,14 @@ source $tracks_script
 # partitions, all at R0, with no rows and so no rails under them
 dict for {camera slot} $partition_slots {
   lassign $slot column row
-  set x [expr {$column * ($partition_width + $channel_x)}]
+  set x [expr {$column * $east_x}]
   set y [expr {$south_foot + $row * ($partition_height + $channel_y)}]
   set inst [dict get $partitions $camera]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   # place_macro moves the block east onto the next spot that puts its pins on tracks, which can widen C1 past
   # its limit, so such a block is placed again a track further west
   if {[um [lindex [$inst getLocation] 0]] > $x + 1e-6} {
-    set back [expr {$x - [um [[$tech findLayer M5] getPitch]]}]
+    set back [expr {$x - $m5_pitch}]
     $inst setPlacementStatus PLACED
     place_macro -macro_name [$inst getName] -location [list $back $y] -orientation R0
   }
@@ -111,13 +131,7 @@ cut_rows_under [list 0 $h_low $pin_edge_margin $h_high]
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master -halo_width_x 0 -halo_width_y 0
 
-# die pins as release 1.2 placed them, since the speed grade goes into the same socket
-set shapes {}
-set input [open $::env(FROZEN_PINS)]
-while {[gets $input line] >= 0} {
-  dict lappend shapes [lindex [split $line \t] 0] [lrange [split $line \t] 1 end]
-}
-close $input
+# die pins as release 1.2 placed them
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]

@@ -16,6 +16,8 @@ set aspect [expr {4.0 / 3.0}]
 set frozen_die {509.76 382.32}
 # strip along the south edge where the top joins die pins to the partitions' stream pins
 set south_foot 5.4
+# die pins that C2 must open beside
+set c2_pins {cam3_*}
 # band along the south edge and the mouth of H without rows, clear of the pins
 set pin_edge_margin 1.08
 set sram_master fakeram7_2048x39
