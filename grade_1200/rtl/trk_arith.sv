@@ -50,8 +50,10 @@ module trk_arith
     row_shift <= jac_shift;
   end
 
-  // programs of the units
-  issue_t      [3:0][7:0]               issues;
+  // programs of the units, each giving the issues and operand selects of the next cycle
+  issue_t      [3:0][7:0]               next_issues;
+  logic        [3:0][7:0][SOURCES-1:0]  a_selects;
+  logic        [3:0][7:0][SOURCES-1:0]  b_selects;
   logic signed [3:0][SOURCES-1:0][18:0] program_sources;
 
   // units
@@ -73,7 +75,9 @@ module trk_arith
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .issues             (issues),
+    .next_issues        (next_issues),
+    .a_selects          (a_selects),
+    .b_selects          (b_selects),
     .sources            (sources),
     .ring_heads         (heads),
     .translation        (translation),
@@ -92,23 +96,57 @@ module trk_arith
   logic [1:0]                   beat_camera;
   logic                         precompute_busy;
   logic                         tracking;
-  logic [1:0]                   extrinsics_camera;
-  logic [1:0]                   intrinsics_camera;
   logic [95:0]                  intrinsics;
   logic signed [2:0][2:0][15:0] extrinsic_rotation;
   logic signed [2:0][15:0]      extrinsic_translation;
 
-  assign extrinsics_camera = precompute_busy ? precompute_camera
-                           : tracking ? rotation_camera : jacobian_camera;
-  assign intrinsics_camera = tracking ? beat_camera : jacobian_camera;
-  assign intrinsics = camera_intrinsics[intrinsics_camera];
-  assign extrinsic_rotation = camera_rotation[extrinsics_camera];
-  assign extrinsic_translation = camera_translation[extrinsics_camera];
+  // The camera of the extrinsics multiplexer is registered from the programs' next state,
+  // one-hot and once for each 16-bit field to spread its fan-out.
+  logic                         next_precompute_busy;
+  logic [1:0]                   next_precompute_camera;
+  logic [1:0]                   next_rotation_camera;
+  logic [1:0]                   next_jacobian_camera;
+  logic                         next_tracking;
+  logic [1:0]                   next_extrinsics_camera;
+  logic [11:0][3:0]             extrinsics_select;
+
+  assign next_extrinsics_camera = next_precompute_busy ? next_precompute_camera
+                                : next_tracking ? next_rotation_camera : next_jacobian_camera;
+
+  always_ff @(posedge clk) begin
+    extrinsics_select <= {12{4'd1 << next_extrinsics_camera}};
+  end
+
+  always_comb begin
+    extrinsic_rotation = '0;
+    extrinsic_translation = '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 3; i++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (extrinsics_select[3 * i + k][c]) begin
+            extrinsic_rotation[i][k] |= camera_rotation[c][16 * (3 * i + k) +: 16];
+          end
+        end
+        if (extrinsics_select[9 + i][c]) begin
+          extrinsic_translation[i] |= camera_translation[c][16 * i +: 16];
+        end
+      end
+    end
+  end
+
+  assign intrinsics = camera_intrinsics[beat_camera];
 
   // operand sources, each driven by one program, and the common row of each slot
+  row_source_t [1:0]         next_update_rows;
+  row_source_t [1:0]         next_warp_rows;
   row_source_t [1:0]         update_rows;
   row_source_t [1:0]         warp_rows;
   logic signed [1:0][18:0]   row_buses;
+
+  always_ff @(posedge clk) begin
+    update_rows <= next_update_rows;
+    warp_rows <= next_warp_rows;
+  end
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -149,10 +187,14 @@ module trk_arith
     .done         (precompute_done),
     .busy         (precompute_busy),
     .camera       (precompute_camera),
+    .next_busy    (next_precompute_busy),
+    .next_camera  (next_precompute_camera),
     .warp_camera  (rotation_camera),
     .result_valid (result_valid),
     .results      (results),
-    .issues       (issues[PRECOMPUTE]),
+    .next_issues  (next_issues[PRECOMPUTE]),
+    .a_select     (a_selects[PRECOMPUTE]),
+    .b_select     (b_selects[PRECOMPUTE]),
     .sources      (program_sources[PRECOMPUTE])
   );
 
@@ -181,29 +223,32 @@ module trk_arith
   logic [5:0] jacobian_take_sum;
 
   trk_jacobian u_jacobian (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .switch_begin  (switch_begin),
-    .enable        (switching),
-    .record_valid  (record_valid),
-    .record        (record),
-    .record_camera (record_camera),
-    .record_ready  (record_ready),
-    .row_valid     (row_valid),
-    .row           (row),
-    .row_camera    (row_camera),
-    .idle          (rows_idle),
-    .camera        (jacobian_camera),
-    .intrinsics    (intrinsics),
-    .jac_shift     (row_shift),
-    .result_valid  (result_valid),
-    .results       (results),
-    .accumulators  (accumulators),
-    .issues        (issues[JACOBIAN]),
-    .sources       (program_sources[JACOBIAN]),
-    .ring_rotate   (jacobian_rotate),
-    .ring_take_sum (jacobian_take_sum)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .switch_begin      (switch_begin),
+    .enable            (switching),
+    .record_valid      (record_valid),
+    .record            (record),
+    .record_camera     (record_camera),
+    .record_ready      (record_ready),
+    .row_valid         (row_valid),
+    .row               (row),
+    .row_camera        (row_camera),
+    .idle              (rows_idle),
+    .camera            (jacobian_camera),
+    .next_camera       (next_jacobian_camera),
+    .camera_intrinsics (camera_intrinsics),
+    .jac_shift         (row_shift),
+    .result_valid      (result_valid),
+    .results           (results),
+    .accumulators      (accumulators),
+    .next_issues       (next_issues[JACOBIAN]),
+    .a_select          (a_selects[JACOBIAN]),
+    .b_select          (b_selects[JACOBIAN]),
+    .sources           (program_sources[JACOBIAN]),
+    .ring_rotate       (jacobian_rotate),
+    .ring_take_sum     (jacobian_take_sum)
   );
 
   // inverse of the Hessian, in the rings
@@ -240,59 +285,72 @@ module trk_arith
   );
 
   // tracking
-  logic [6:0] time_step;
+  logic [6:0]               time_step;
+  logic [6:0]               next_time_step;
+  logic [TRACKED_STEPS-1:0] next_step_at;
 
   trk_update u_update (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .update_start (update_start),
-    .warp_start   (warp_start),
-    .warps_done   (warps_done),
-    .running      (tracking),
-    .time_step    (time_step),
-    .gradients    (gradients),
-    .jac_shift    (row_shift),
-    .load_pose    (load_pose),
-    .header_pose  (header_pose),
-    .pose         (pose),
-    .rotation     (rotation),
-    .translation  (translation),
-    .heads        (heads),
-    .accumulators (accumulators),
-    .result_valid (result_valid),
-    .results      (results),
-    .issues       (issues[UPDATE]),
-    .row_select   (update_rows),
-    .ring_rotate  (update_rotate),
-    .addends      (addends),
-    .sources      (program_sources[UPDATE])
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .update_start    (update_start),
+    .warp_start      (warp_start),
+    .warps_done      (warps_done),
+    .running         (tracking),
+    .time_step       (time_step),
+    .next_running    (next_tracking),
+    .next_time_step  (next_time_step),
+    .next_step_at    (next_step_at),
+    .gradients       (gradients),
+    .jac_shift       (row_shift),
+    .load_pose       (load_pose),
+    .header_pose     (header_pose),
+    .pose            (pose),
+    .rotation        (rotation),
+    .translation     (translation),
+    .heads           (heads),
+    .accumulators    (accumulators),
+    .result_valid    (result_valid),
+    .results         (results),
+    .next_issues     (next_issues[UPDATE]),
+    .a_select        (a_selects[UPDATE]),
+    .b_select        (b_selects[UPDATE]),
+    .next_row_select (next_update_rows),
+    .ring_rotate     (update_rotate),
+    .addends         (addends),
+    .sources         (program_sources[UPDATE])
   );
 
   trk_warp_derive u_warp (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .scan_en            (scan_en),
-    .running            (tracking),
-    .time_step          (time_step),
-    .intrinsics         (intrinsics),
-    .huber              (huber),
-    .camera_rotation    (extrinsic_rotation),
-    .camera_translation (extrinsic_translation),
-    .result_valid       (result_valid),
-    .results            (results),
-    .issues             (issues[WARP]),
-    .row_select         (warp_rows),
-    .rotation_camera    (rotation_camera),
-    .beat_camera        (beat_camera),
-    .held_rotation      (held_rotation),
-    .held_translation   (held_translation),
-    .sources            (program_sources[WARP]),
-    .warp_valid         (warp_valid),
-    .warp_camera        (warp_camera),
-    .warp_beat          (warp_beat),
-    .warp_data          (warp_data),
-    .warps_done         (warps_done)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .running              (tracking),
+    .time_step            (time_step),
+    .next_running         (next_tracking),
+    .next_time_step       (next_time_step),
+    .next_step_at         (next_step_at),
+    .intrinsics           (intrinsics),
+    .huber                (huber),
+    .camera_rotation      (extrinsic_rotation),
+    .camera_translation   (extrinsic_translation),
+    .result_valid         (result_valid),
+    .results              (results),
+    .next_issues          (next_issues[WARP]),
+    .a_select             (a_selects[WARP]),
+    .b_select             (b_selects[WARP]),
+    .next_row_select      (next_warp_rows),
+    .rotation_camera      (rotation_camera),
+    .next_rotation_camera (next_rotation_camera),
+    .beat_camera          (beat_camera),
+    .held_rotation        (held_rotation),
+    .held_translation     (held_translation),
+    .sources              (program_sources[WARP]),
+    .warp_valid           (warp_valid),
+    .warp_camera          (warp_camera),
+    .warp_beat            (warp_beat),
+    .warp_data            (warp_data),
+    .warps_done           (warps_done)
   );
 
 endmodule

@@ -133,7 +133,8 @@ package trk_arith_pkg;
     BASE_ADDEND
   } base_t;
 
-  // external addends: a ring head for the Hessian, a translation scaled by 2^16 for the warp
+  // external addends: a ring head for the Hessian, a translation scaled by 2^16 for the warp,
+  // and 2^32 for the squares of the normalized coordinates
   typedef enum logic [3:0] {
     EXT_NONE,
     EXT_RING_LOW,
@@ -144,6 +145,7 @@ package trk_arith_pkg;
     EXT_TB0,
     EXT_TB1,
     EXT_TB2,
+    EXT_SQUARE,
     EXT_COUNT
   } external_t;
 
@@ -181,46 +183,6 @@ package trk_arith_pkg;
              quadruple: 1'b0, shift: shift};
   endfunction
 
-  // saturation to 18 bits of a 40-bit sum shifted right, the overflow found beside the shift
-  function automatic logic signed [17:0] shift_saturate(logic signed [39:0] value, shift_t shift);
-    logic signed [17:0] field;
-    logic               fits;
-    case (shift)
-      SHIFT_11: begin
-        field = value[28:11];
-        fits = value[39:28] == {12{value[39]}};
-      end
-      SHIFT_12: begin
-        field = value[29:12];
-        fits = value[39:29] == {11{value[39]}};
-      end
-      SHIFT_13: begin
-        field = value[30:13];
-        fits = value[39:30] == {10{value[39]}};
-      end
-      SHIFT_14: begin
-        field = value[31:14];
-        fits = value[39:31] == {9{value[39]}};
-      end
-      SHIFT_16: begin
-        field = value[33:16];
-        fits = value[39:33] == {7{value[39]}};
-      end
-      SHIFT_18: begin
-        field = value[35:18];
-        fits = value[39:35] == {5{value[39]}};
-      end
-      default: begin
-        field = value[37:20];
-        fits = value[39:37] == {3{value[39]}};
-      end
-    endcase
-    if (fits) begin
-      return field;
-    end
-    return value[39] ? -18'sd131072 : 18'sd131071;
-  endfunction
-
   // solver float, (-1)^sign * mantissa * 2^(exponent - 23)
   typedef struct packed {
     logic               sign;
@@ -236,6 +198,9 @@ package trk_arith_pkg;
     FLOAT_ADD,
     FLOAT_RECIPROCAL
   } float_operation_t;
+
+  // steps of the tracking counter that are also kept one-hot, up to the last row task of the warps
+  localparam int TRACKED_STEPS = 77;
 
   // Tracking runs in row tasks. The four units of a slot (0 to 3 or 4 to 7) share row i of the
   // left factor for three steps k, and unit j takes element k of column j of the right factor.

@@ -32,12 +32,20 @@ module trk_inverter
     FINISH
   } state_t;
 
-  state_t     state;
-  logic [2:0] position;
-  logic [2:0] pivot;
-  logic [2:0] row;
-  logic       waiting;
-  logic       second;
+  // The state is also held one-hot, twice, updated beside it. One copy selects the ring controls,
+  // the operands of the float unit and the held values, the other the value written to the ring.
+  function automatic logic [13:0] state_flag(state_t value);
+    return 14'd1 << value;
+  endfunction
+
+  state_t      state;
+  logic [13:0] in_state;
+  logic [13:0] value_state;
+  logic [2:0]  position;
+  logic [2:0]  pivot;
+  logic [2:0]  row;
+  logic        waiting;
+  logic        second;
 
   // float unit
   logic               float_start;
@@ -67,16 +75,8 @@ module trk_inverter
   solver_float_t head_float;
   solver_float_t pivot_float;
 
-  always_comb begin
-    case (state)
-      FILL_READ:   walked = pivot;
-      FILL_WRITE:  walked = row;
-      CONVERT:     walked = row;
-      FACTOR_READ: walked = row;
-      UPDATE:      walked = row;
-      default:     walked = pivot;
-    endcase
-  end
+  assign walked = in_state[FILL_WRITE] || in_state[CONVERT] || in_state[FACTOR_READ]
+                  || in_state[UPDATE] ? row : pivot;
 
   // indices 6 and 7 never address a row; clamp them so no read leaves the array
   assign head = heads[walked > 3'd5 ? 3'd5 : walked];
@@ -93,14 +93,17 @@ module trk_inverter
   logic          present;
   logic signed [9:0] top;
 
-  // block floating point of the head against the row exponent
+  // Block floating point of the head against the row exponent. The head is held in the first cycle
+  // of each element and scaled on its way into the ring in the second, so that the ring
+  // multiplexer and the scaling take a cycle each.
+  solver_float_t      block_head;
   logic signed [10:0] scale_shift;
   logic        [23:0] scaled;
   logic signed [17:0] mantissa;
 
-  assign scale_shift = 11'(top) - 11'(head_float.exponent) + 11'sd7;
-  assign scaled = scale_shift > 11'sd23 ? 24'd0 : head_float.mantissa >> scale_shift[4:0];
-  assign mantissa = head_float.sign ? -18'($signed({1'b0, scaled[16:0]}))
+  assign scale_shift = 11'(top) - 11'(block_head.exponent) + 11'sd7;
+  assign scaled = scale_shift > 11'sd23 ? 24'd0 : block_head.mantissa >> scale_shift[4:0];
+  assign mantissa = block_head.sign ? -18'($signed({1'b0, scaled[16:0]}))
                                     : 18'($signed({1'b0, scaled[16:0]}));
 
   // a pivot at or below zero or under the floor makes the keyframe degenerate
@@ -134,44 +137,41 @@ module trk_inverter
     float_y = FLOAT_ZERO;
     rotate = '0;
     take_solver = '0;
-    solver_value = held;
     step = 1'b0;
-    case (state)
-      FILL_READ: begin
+    case (1'b1)
+      in_state[FILL_READ]: begin
         rotate[walked] = 1'b1;
         step = 1'b1;
       end
-      FILL_WRITE: begin
+      in_state[FILL_WRITE]: begin
         rotate[walked] = 1'b1;
         take_solver[walked] = position == pivot;
         step = 1'b1;
       end
-      CONVERT: begin
+      in_state[CONVERT]: begin
         float_start = !waiting;
         float_number = 40'($signed(head)) + (position == row ? 40'(damping) : 40'd0);
         rotate[walked] = float_done;
         take_solver[walked] = float_done;
-        solver_value = 39'(float_result);
         step = float_done;
       end
-      FLOOR: begin
+      in_state[FLOOR]: begin
         float_start = !waiting;
         float_number = 40'(pivot_floor);
       end
-      PIVOT_READ: begin
+      in_state[PIVOT_READ]: begin
         rotate[walked] = 1'b1;
         step = 1'b1;
       end
-      RECIPROCAL: begin
+      in_state[RECIPROCAL]: begin
         float_start = !waiting && !unusable;
         float_operation = FLOAT_RECIPROCAL;
         float_x = held[34:0];
       end
-      SCALE: begin
+      in_state[SCALE]: begin
         if (position == pivot) begin
           rotate[walked] = 1'b1;
           take_solver[walked] = 1'b1;
-          solver_value = 39'(reciprocal);
           step = 1'b1;
         end else begin
           float_start = !waiting;
@@ -179,15 +179,14 @@ module trk_inverter
           float_y = reciprocal;
           rotate[walked] = float_done;
           take_solver[walked] = float_done;
-          solver_value = 39'(float_result);
           step = float_done;
         end
       end
-      FACTOR_READ: begin
+      in_state[FACTOR_READ]: begin
         rotate[walked] = 1'b1;
         step = 1'b1;
       end
-      UPDATE: begin
+      in_state[UPDATE]: begin
         // the row less f times the pivot row, and -f/p in the pivot column
         float_operation = FLOAT_MULTIPLY;
         float_x = factor;
@@ -199,34 +198,53 @@ module trk_inverter
         end
         float_start = !waiting && !(second && float_done);
         if (position == pivot && float_done) begin
-          solver_value = 39'(negated);
           step = 1'b1;
         end else if (second && float_done) begin
-          solver_value = 39'(float_result);
           step = 1'b1;
         end
         rotate[walked] = step;
         rotate[pivot] = step;
         take_solver[walked] = step;
       end
-      BLOCK_SCAN: begin
+      in_state[BLOCK_SCAN]: begin
         rotate[walked] = 1'b1;
         step = 1'b1;
       end
-      BLOCK_WRITE: begin
+      in_state[BLOCK_WRITE]: begin
         rotate[walked] = second;
         take_solver[walked] = second;
         step = second;
       end
-      CLEAR: begin
+      in_state[CLEAR]: begin
         rotate = '1;
         take_solver = '1;
-        solver_value = '0;
         step = 1'b1;
       end
       default: begin
       end
     endcase
+  end
+
+  // The value written to the ring, of which only the states that write give one that is read,
+  // formed from the second one-hot copy without priority among the states.
+  always_comb begin
+    solver_value = '0;
+    if (value_state[FILL_WRITE]) begin
+      solver_value |= held;
+    end
+    if (value_state[CONVERT] || ((value_state[SCALE] || value_state[UPDATE])
+                                  && position != pivot)) begin
+      solver_value |= 39'(float_result);
+    end
+    if (value_state[SCALE] && position == pivot) begin
+      solver_value |= 39'(reciprocal);
+    end
+    if (value_state[UPDATE] && position == pivot) begin
+      solver_value |= 39'(negated);
+    end
+    if (value_state[BLOCK_WRITE]) begin
+      solver_value |= {11'd0, top, mantissa};
+    end
   end
 
   // sequence
@@ -237,6 +255,8 @@ module trk_inverter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
+      in_state <= state_flag(IDLE);
+      value_state <= state_flag(IDLE);
       position <= '0;
       pivot <= '0;
       row <= '0;
@@ -259,6 +279,8 @@ module trk_inverter
         IDLE: begin
           if (start) begin
             state <= FILL_READ;
+            in_state <= state_flag(FILL_READ);
+            value_state <= state_flag(FILL_READ);
             degenerate <= 1'b0;
             pivot <= 3'd0;
             row <= 3'd1;
@@ -269,19 +291,27 @@ module trk_inverter
         FILL_READ: begin
           if (last_position) begin
             state <= FILL_WRITE;
+            in_state <= state_flag(FILL_WRITE);
+            value_state <= state_flag(FILL_WRITE);
           end
         end
         FILL_WRITE: begin
           if (last_position) begin
             if (row != 3'd5) begin
               state <= FILL_READ;
+              in_state <= state_flag(FILL_READ);
+              value_state <= state_flag(FILL_READ);
               row <= row + 3'd1;
             end else if (pivot != 3'd4) begin
               state <= FILL_READ;
+              in_state <= state_flag(FILL_READ);
+              value_state <= state_flag(FILL_READ);
               pivot <= pivot + 3'd1;
               row <= pivot + 3'd2;
             end else begin
               state <= CONVERT;
+              in_state <= state_flag(CONVERT);
+              value_state <= state_flag(CONVERT);
               row <= 3'd0;
             end
           end
@@ -292,37 +322,51 @@ module trk_inverter
               row <= row + 3'd1;
             end else begin
               state <= FLOOR;
+              in_state <= state_flag(FLOOR);
+              value_state <= state_flag(FLOOR);
             end
           end
         end
         FLOOR: begin
           if (float_done) begin
             state <= PIVOT_READ;
+            in_state <= state_flag(PIVOT_READ);
+            value_state <= state_flag(PIVOT_READ);
             pivot <= 3'd0;
           end
         end
         PIVOT_READ: begin
           if (last_position) begin
             state <= RECIPROCAL;
+            in_state <= state_flag(RECIPROCAL);
+            value_state <= state_flag(RECIPROCAL);
           end
         end
         RECIPROCAL: begin
           if (!waiting && unusable) begin
             state <= CLEAR;
+            in_state <= state_flag(CLEAR);
+            value_state <= state_flag(CLEAR);
             degenerate <= 1'b1;
           end else if (float_done) begin
             state <= SCALE;
+            in_state <= state_flag(SCALE);
+            value_state <= state_flag(SCALE);
           end
         end
         SCALE: begin
           if (step && last_position) begin
             state <= FACTOR_READ;
+            in_state <= state_flag(FACTOR_READ);
+            value_state <= state_flag(FACTOR_READ);
             row <= pivot == 3'd0 ? 3'd1 : 3'd0;
           end
         end
         FACTOR_READ: begin
           if (last_position) begin
             state <= UPDATE;
+            in_state <= state_flag(UPDATE);
+            value_state <= state_flag(UPDATE);
             second <= 1'b0;
           end
         end
@@ -334,13 +378,19 @@ module trk_inverter
             if (row == 3'd5 || (row == 3'd4 && pivot == 3'd5)) begin
               if (pivot == 3'd5) begin
                 state <= BLOCK_SCAN;
+                in_state <= state_flag(BLOCK_SCAN);
+                value_state <= state_flag(BLOCK_SCAN);
                 pivot <= 3'd0;
               end else begin
                 state <= PIVOT_READ;
+                in_state <= state_flag(PIVOT_READ);
+                value_state <= state_flag(PIVOT_READ);
                 pivot <= pivot + 3'd1;
               end
             end else begin
               state <= FACTOR_READ;
+              in_state <= state_flag(FACTOR_READ);
+              value_state <= state_flag(FACTOR_READ);
               row <= row + 3'd1 == pivot ? row + 3'd2 : row + 3'd1;
             end
           end
@@ -348,6 +398,8 @@ module trk_inverter
         BLOCK_SCAN: begin
           if (last_position) begin
             state <= BLOCK_WRITE;
+            in_state <= state_flag(BLOCK_WRITE);
+            value_state <= state_flag(BLOCK_WRITE);
             second <= 1'b0;
           end
         end
@@ -356,8 +408,12 @@ module trk_inverter
           if (step && last_position) begin
             if (pivot == 3'd5) begin
               state <= FINISH;
+              in_state <= state_flag(FINISH);
+              value_state <= state_flag(FINISH);
             end else begin
               state <= BLOCK_SCAN;
+              in_state <= state_flag(BLOCK_SCAN);
+              value_state <= state_flag(BLOCK_SCAN);
               pivot <= pivot + 3'd1;
             end
           end
@@ -365,10 +421,14 @@ module trk_inverter
         CLEAR: begin
           if (last_position) begin
             state <= FINISH;
+            in_state <= state_flag(FINISH);
+            value_state <= state_flag(FINISH);
           end
         end
         default: begin
           state <= IDLE;
+          in_state <= state_flag(IDLE);
+          value_state <= state_flag(IDLE);
           done <= 1'b1;
         end
       endcase
@@ -376,19 +436,10 @@ module trk_inverter
   end
 
   // held values
-  always_comb begin
-    hold_enable = 1'b0;
-    case (state)
-      FILL_READ:   hold_enable = position == row;
-      FLOOR:       hold_enable = float_done;
-      PIVOT_READ:  hold_enable = position == pivot;
-      RECIPROCAL:  hold_enable = float_done;
-      FACTOR_READ: hold_enable = position == pivot;
-      BLOCK_SCAN:  hold_enable = 1'b1;
-      BLOCK_WRITE: hold_enable = !second;
-      default:     hold_enable = 1'b0;
-    endcase
-  end
+  assign hold_enable = (in_state[FILL_READ] && position == row)
+                       || ((in_state[FLOOR] || in_state[RECIPROCAL]) && float_done)
+                       || ((in_state[PIVOT_READ] || in_state[FACTOR_READ]) && position == pivot)
+                       || in_state[BLOCK_SCAN] || (in_state[BLOCK_WRITE] && !second);
 
   trk_clock_gate u_hold_gate (
     .clk         (clk),
@@ -397,38 +448,35 @@ module trk_inverter
     .gated_clk   (hold_clk)
   );
 
+  // each held value is written in states of its own, so the one-hot copy selects it alone
   always_ff @(posedge hold_clk) begin
-    case (state)
-      FILL_READ, PIVOT_READ: begin
-        held <= head;
+    if (in_state[FILL_READ] || in_state[PIVOT_READ]) begin
+      held <= head;
+    end
+    if (in_state[FLOOR]) begin
+      floor_value <= float_result;
+    end
+    if (in_state[RECIPROCAL]) begin
+      reciprocal <= float_result;
+    end
+    if (in_state[FACTOR_READ]) begin
+      factor <= head_float;
+    end
+    if (in_state[BLOCK_SCAN]) begin
+      if (head_float.mantissa != '0
+          && (!present || $signed(head_float.exponent) > $signed(top))) begin
+        top <= head_float.exponent;
       end
-      FLOOR: begin
-        floor_value <= float_result;
+      if (position == 3'd0) begin
+        present <= head_float.mantissa != '0;
+        top <= head_float.mantissa != '0 ? head_float.exponent : 10'sd0;
+      end else if (head_float.mantissa != '0) begin
+        present <= 1'b1;
       end
-      RECIPROCAL: begin
-        reciprocal <= float_result;
-      end
-      FACTOR_READ: begin
-        factor <= head_float;
-      end
-      BLOCK_SCAN: begin
-        if (head_float.mantissa != '0
-            && (!present || $signed(head_float.exponent) > $signed(top))) begin
-          top <= head_float.exponent;
-        end
-        if (position == 3'd0) begin
-          present <= head_float.mantissa != '0;
-          top <= head_float.mantissa != '0 ? head_float.exponent : 10'sd0;
-        end else if (head_float.mantissa != '0) begin
-          present <= 1'b1;
-        end
-      end
-      BLOCK_WRITE: begin
-        held <= {11'd0, top, mantissa};
-      end
-      default: begin
-      end
-    endcase
+    end
+    if (in_state[BLOCK_WRITE]) begin
+      block_head <= head_float;
+    end
   end
 
 endmodule

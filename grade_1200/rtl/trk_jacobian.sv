@@ -15,12 +15,15 @@ module trk_jacobian
   output logic [1:0]                      row_camera,
   output logic                            idle,
   output logic [1:0]                      camera,
-  input  logic [95:0]                     intrinsics,
+  output logic [1:0]                      next_camera,
+  input  logic [3:0][95:0]                camera_intrinsics,
   input  logic [3:0]                      jac_shift,
   input  logic [7:0]                      result_valid,
   input  logic signed [7:0][17:0]         results,
   input  logic signed [7:0][39:0]         accumulators,
-  output issue_t      [7:0]               issues,
+  output issue_t      [7:0]               next_issues,
+  output logic        [7:0][SOURCES-1:0]  a_select,
+  output logic        [7:0][SOURCES-1:0]  b_select,
   output logic signed [SOURCES-1:0][18:0] sources,
   output logic        [5:0]               ring_rotate,
   output logic        [5:0]               ring_take_sum
@@ -82,6 +85,12 @@ module trk_jacobian
              base: BASE_ACCUMULATOR, external: EXT_NONE, last: last, shift: shift, dest: dest};
   endfunction
 
+  // a square of a normalized coordinate, 2^14 added to it through a bias of 2^32 before the shift
+  function automatic product_t squared(int offset, int unit, source_t a, dest_t dest);
+    return '{offset: 6'(offset), unit: 3'(unit), a: a, b: a, negate: 1'b0, quadruple: 1'b0,
+             base: BASE_EXTERNAL, external: EXT_SQUARE, last: 1'b1, shift: SHIFT_18, dest: dest};
+  endfunction
+
   function automatic product_t hessian(int offset, int unit, external_t ring, source_t a,
                                        source_t b);
     return '{offset: 6'(offset), unit: 3'(unit), a: a, b: b, negate: 1'b0, quadruple: 1'b0,
@@ -97,11 +106,11 @@ module trk_jacobian
     // unit 6: normalized coordinates, their products with rho and each other, Jc2
     first( 0, 6, SRC_DX,  SRC_IFX, 1'b0, 1'b1, SHIFT_11, DEST_XN),
     first( 1, 6, SRC_DY,  SRC_IFY, 1'b0, 1'b1, SHIFT_11, DEST_YN),
-    first( 4, 6, SRC_XN,  SRC_XN,  1'b0, 1'b1, SHIFT_18, DEST_XX),
+    squared( 4, 6, SRC_XN, DEST_XX),
     first( 5, 6, SRC_XN,  SRC_RHO, 1'b0, 1'b1, SHIFT_16, DEST_XR),
     first( 6, 6, SRC_XN,  SRC_YN,  1'b0, 1'b1, SHIFT_18, DEST_XY),
     first( 7, 6, SRC_YN,  SRC_RHO, 1'b0, 1'b1, SHIFT_16, DEST_YR),
-    first( 8, 6, SRC_YN,  SRC_YN,  1'b0, 1'b1, SHIFT_18, DEST_YY),
+    squared( 8, 6, SRC_YN, DEST_YY),
     first(11, 6, SRC_A,   SRC_XR,  1'b1, 1'b0, SHIFT_16, DEST_NONE),
     next( 12, 6, SRC_B,   SRC_YR,  1'b1, 1'b0, 1'b1, SHIFT_16, DEST_JC2),
     // unit 7: gradient terms a and b, Jc0, Jc1, Jc4 and Jc5
@@ -206,52 +215,76 @@ module trk_jacobian
 
   // slot counter, records in flight and the camera whose P is held
   logic [3:0] slot;
+  logic [3:0] next_slot;
   logic [4:0] in_flight;
+  logic [4:0] next_in_flight;
   logic       accept;
   logic       camera_ready;
+  logic       next_camera_ready;
   logic       p_running;
+  logic       next_p_running;
   logic [3:0] p_step;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot <= '0;
-    end else begin
-      slot <= slot == 4'd8 ? 4'd0 : slot + 4'd1;
-    end
-  end
+  logic [3:0] next_p_step;
 
   assign accept = enable && record_valid && slot == 4'd8 && camera_ready && !p_running
                   && record_camera == camera;
   assign record_ready = accept;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    next_slot = slot == 4'd8 ? 4'd0 : slot + 4'd1;
+    next_in_flight = in_flight;
+    if (slot == 4'd8) begin
+      next_in_flight = {in_flight[3:0], accept};
+    end
+    if (!rst_n) begin
+      next_slot = '0;
+    end
     if (!rst_n || switch_begin) begin
-      in_flight <= '0;
-    end else if (slot == 4'd8) begin
-      in_flight <= {in_flight[3:0], accept};
+      next_in_flight = '0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    next_camera_ready = camera_ready;
+    next_camera = camera;
+    next_p_running = p_running;
+    next_p_step = p_step;
     if (!rst_n || switch_begin) begin
-      camera_ready <= 1'b0;
-      camera <= '0;
-      p_running <= 1'b0;
-      p_step <= '0;
+      next_camera_ready = 1'b0;
+      next_camera = '0;
+      next_p_running = 1'b0;
+      next_p_step = '0;
     end else if (p_running) begin
-      p_step <= p_step + 4'd1;
+      next_p_step = p_step + 4'd1;
       if (p_step == 4'd9) begin
-        p_running <= 1'b0;
-        camera_ready <= 1'b1;
+        next_p_running = 1'b0;
+        next_camera_ready = 1'b1;
       end
     end else if (enable && record_valid && in_flight == '0
                  && (!camera_ready || record_camera != camera)) begin
       // P of another camera waits until every record of the last one has left
-      camera <= record_camera;
-      camera_ready <= 1'b0;
-      p_running <= 1'b1;
-      p_step <= '0;
+      next_camera = record_camera;
+      next_camera_ready = 1'b0;
+      next_p_running = 1'b1;
+      next_p_step = '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    slot <= next_slot;
+    in_flight <= next_in_flight;
+    camera_ready <= next_camera_ready;
+    camera <= next_camera;
+    p_running <= next_p_running;
+    p_step <= next_p_step;
+  end
+
+  // Intrinsics of the camera, registered from the next camera so that the operands derived from
+  // them start at a register. They follow a write of the configuration a cycle late.
+  logic [95:0] intrinsics;
+
+  always_ff @(posedge clk) begin
+    intrinsics <= camera_intrinsics[next_camera];
   end
 
   assign idle = in_flight == '0 && !p_running;
@@ -260,16 +293,17 @@ module trk_jacobian
     return flight[offset / 9];
   endfunction
 
-  // products issued in this slot
+  // products issued in the next slot, with their operand selects registered
   logic [3:0] result_slot;
 
   assign result_slot = slot >= 4'd3 ? slot - 4'd3 : slot + 4'd6;
 
   always_comb begin
-    issues = '{default: ISSUE_IDLE};
+    next_issues = '{default: ISSUE_IDLE};
     for (int p = 0; p < PRODUCTS; p++) begin
-      if (slot == 4'(SCHEDULE[p].offset % 9) && record_at(in_flight, SCHEDULE[p].offset)) begin
-        issues[SCHEDULE[p].unit] = '{
+      if (next_slot == 4'(SCHEDULE[p].offset % 9)
+          && record_at(next_in_flight, SCHEDULE[p].offset)) begin
+        next_issues[SCHEDULE[p].unit] = '{
           valid: 1'b1, a: SCHEDULE[p].a, b: SCHEDULE[p].b, base: SCHEDULE[p].base,
           external: SCHEDULE[p].external, negate: SCHEDULE[p].negate,
           quadruple: SCHEDULE[p].quadruple, shift: SCHEDULE[p].shift
@@ -278,19 +312,47 @@ module trk_jacobian
     end
 
     // P of a new camera, while no record is in flight
-    if (p_running) begin
+    if (next_p_running) begin
       for (int j = 0; j < 3; j++) begin
         for (int k = 0; k < P_PRODUCTS; k++) begin
-          if (p_step == 4'(k)) begin
-            issues[j] = issue_product(P_TERMS[k].a,
-                                      source_t'(SRC_RC00 + 3 * P_TERMS[k].row + j),
-                                      k % 2 == 0 ? BASE_ZERO : BASE_ACCUMULATOR,
-                                      P_TERMS[k].negate, SHIFT_14);
+          if (next_p_step == 4'(k)) begin
+            next_issues[j] = issue_product(P_TERMS[k].a,
+                                           source_t'(SRC_RC00 + 3 * P_TERMS[k].row + j),
+                                           k % 2 == 0 ? BASE_ZERO : BASE_ACCUMULATOR,
+                                           P_TERMS[k].negate, SHIFT_14);
           end
         end
       end
     end
   end
+
+  function automatic logic [1:0][7:0][SOURCES-1:0] used_sources();
+    logic [1:0][7:0][SOURCES-1:0] used;
+    used = '0;
+    for (int p = 0; p < PRODUCTS; p++) begin
+      used[0][SCHEDULE[p].unit][SCHEDULE[p].a] = 1'b1;
+      used[1][SCHEDULE[p].unit][SCHEDULE[p].b] = 1'b1;
+    end
+    for (int j = 0; j < 3; j++) begin
+      for (int k = 0; k < P_PRODUCTS; k++) begin
+        used[0][j][P_TERMS[k].a] = 1'b1;
+        used[1][j][SRC_RC00 + 3 * P_TERMS[k].row + j] = 1'b1;
+      end
+    end
+    return used;
+  endfunction
+
+  localparam logic [1:0][7:0][SOURCES-1:0] USED = used_sources();
+
+  trk_operand_select #(
+    .A_USED (USED[0]),
+    .B_USED (USED[1])
+  ) u_select (
+    .clk         (clk),
+    .next_issues (next_issues),
+    .a_select    (a_select),
+    .b_select    (b_select)
+  );
 
   // register writes at the result stage
   logic [DEST_COUNT-1:0] write;
@@ -373,25 +435,54 @@ module trk_jacobian
   logic signed [17:0] p_values [3][3];
   logic signed [13:0] quantized [3];
 
-  // Jq = sat14(sat18(sum >> 14) >> JAC_SHIFT), taken from the sum beside the 18-bit saturation
+  // Jq = sat14(sat18(sum >> 14) >> JAC_SHIFT), taken from the sum beside the 18-bit saturation.
+  // The shift is decoded one-hot into a register of each quantizer, and the sum fits 14 bits
+  // when its bits from 27 + JAC_SHIFT up all equal its sign.
   for (genvar j = 0; j < 3; j++) begin : g_quantize
-    logic signed [39:0] shifted;
+    logic [15:0]        shift_select;
+    logic [38:0]        same_sign;
+    logic [15:0]        fits_at;
+    logic               fits;
+    logic [13:0]        field;
     logic signed [17:0] limit;
     logic signed [17:0] limit_shifted;
     logic               over;
 
-    assign shifted = $signed(accumulators[j]) >>> (6'd14 + 6'(jac_shift));
+    always_ff @(posedge clk) begin
+      shift_select <= 16'd1 << jac_shift;
+    end
+
+    assign same_sign = accumulators[j][38:0] ~^ {39{accumulators[j][39]}};
+
+    for (genvar shift = 0; shift < 16; shift++) begin : g_fits
+      if (27 + shift <= 38) begin : g_bits
+        assign fits_at[shift] = &same_sign[38:27+shift];
+      end else begin : g_sign
+        assign fits_at[shift] = 1'b1;
+      end
+    end
+
+    always_comb begin
+      field = '0;
+      limit_shifted = '0;
+      for (int shift = 0; shift < 16; shift++) begin
+        if (shift_select[shift]) begin
+          field |= 14'($signed(accumulators[j]) >>> (14 + shift));
+          limit_shifted |= limit >>> shift;
+        end
+      end
+    end
+
+    assign fits = |(shift_select & fits_at);
     assign over = accumulators[j][39:31] != {9{accumulators[j][39]}};
     assign limit = accumulators[j][39] ? -18'sd131072 : 18'sd131071;
-    assign limit_shifted = limit >>> jac_shift;
 
     always_comb begin
       if (over) begin
         quantized[j] = limit_shifted > 18'sd8191 ? 14'sd8191
                      : limit_shifted < -18'sd8192 ? -14'sd8192 : limit_shifted[13:0];
       end else begin
-        quantized[j] = shifted > 40'sd8191 ? 14'sd8191
-                     : shifted < -40'sd8192 ? -14'sd8192 : shifted[13:0];
+        quantized[j] = fits ? field : accumulators[j][39] ? -14'sd8192 : 14'sd8191;
       end
     end
   end
@@ -434,7 +525,8 @@ module trk_jacobian
 
       assign value[d] = 19'(jq);
     end else if (d == DEST_XX || d == DEST_YY) begin : g_square
-      // squares are kept with 2^14 added, as the rotation terms use them
+      // Squares are kept with 2^14 added, as the rotation terms use them. The unit adds it, and
+      // the sum never saturates, since a square of 18 bits is at most 2^34.
       logic [17:0] square;
 
       trk_gated_register #(
@@ -443,7 +535,7 @@ module trk_jacobian
         .clk     (clk),
         .scan_en (scan_en),
         .enable  (write[d]),
-        .d       (results[UNIT] + 18'd16384),
+        .d       (results[UNIT]),
         .q       (square)
       );
 
@@ -497,28 +589,38 @@ module trk_jacobian
     end
   end
 
-  // ring moves of the records in flight
+  // ring moves of the records in flight, registered from the next slot
+  logic [5:0] next_rotate;
+  logic [5:0] next_take_sum;
+
   always_comb begin
-    ring_rotate = '0;
-    ring_take_sum = '0;
+    next_rotate = '0;
+    next_take_sum = '0;
     for (int p = 0; p < PRODUCTS; p++) begin
-      if (SCHEDULE[p].base == BASE_EXTERNAL && slot == 4'((SCHEDULE[p].offset + 2) % 9)
-          && record_at(in_flight, SCHEDULE[p].offset + 2)) begin
+      if ((SCHEDULE[p].external == EXT_RING_LOW || SCHEDULE[p].external == EXT_RING_HIGH)
+          && next_slot == 4'((SCHEDULE[p].offset + 2) % 9)
+          && record_at(next_in_flight, SCHEDULE[p].offset + 2)) begin
         for (int r = 0; r < 6; r++) begin
           if (r == RING_OF_UNIT[SCHEDULE[p].unit][SCHEDULE[p].external == EXT_RING_HIGH]) begin
-            ring_rotate[r] = 1'b1;
-            ring_take_sum[r] = 1'b1;
+            next_rotate[r] = 1'b1;
+            next_take_sum[r] = 1'b1;
           end
         end
       end
     end
     for (int r = 1; r < 6; r++) begin
       for (int position = 0; position < r; position++) begin
-        if (slot == 4'(PASS[r][position] % 9) && record_at(in_flight, PASS[r][position])) begin
-          ring_rotate[r] = 1'b1;
+        if (next_slot == 4'(PASS[r][position] % 9)
+            && record_at(next_in_flight, PASS[r][position])) begin
+          next_rotate[r] = 1'b1;
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ring_rotate <= next_rotate;
+    ring_take_sum <= next_take_sum;
   end
 
   // row of the record in the third stage

@@ -3,19 +3,21 @@ module trk_mac_array
 #(
   parameter int PROGRAMS = 4
 ) (
-  input  logic                                  clk,
-  input  logic                                  rst_n,
-  input  logic                                  scan_en,
-  input  issue_t      [PROGRAMS-1:0][7:0]       issues,
-  input  logic signed [SOURCES-1:0][18:0]       sources,
-  input  logic signed [5:0][38:0]               ring_heads,
-  input  logic signed [2:0][17:0]               translation,
-  input  logic signed [2:0][15:0]               camera_translation,
-  input  logic signed [7:0][39:0]               addends,
-  output logic signed [7:0][39:0]               sums,
-  output logic signed [7:0][39:0]               accumulators,
-  output logic        [7:0]                     result_valid,
-  output logic signed [7:0][17:0]               results
+  input  logic                                          clk,
+  input  logic                                          rst_n,
+  input  logic                                          scan_en,
+  input  issue_t      [PROGRAMS-1:0][7:0]               next_issues,
+  input  logic        [PROGRAMS-1:0][7:0][SOURCES-1:0]  a_selects,
+  input  logic        [PROGRAMS-1:0][7:0][SOURCES-1:0]  b_selects,
+  input  logic signed [SOURCES-1:0][18:0]               sources,
+  input  logic signed [5:0][38:0]                       ring_heads,
+  input  logic signed [2:0][17:0]                       translation,
+  input  logic signed [2:0][15:0]                       camera_translation,
+  input  logic signed [7:0][39:0]                       addends,
+  output logic signed [7:0][39:0]                       sums,
+  output logic signed [7:0][39:0]                       accumulators,
+  output logic        [7:0]                             result_valid,
+  output logic signed [7:0][17:0]                       results
 );
 
   // rings whose heads units 3 to 5 add to during the keyframe switch, and the external addends
@@ -35,6 +37,9 @@ module trk_mac_array
       mask[EXT_T2] = 1'b1;
       mask[EXT_TB1] = 1'b1;
     end
+    if (unit == 6) begin
+      mask[EXT_SQUARE] = 1'b1;
+    end
     if (unit == 7) begin
       mask[EXT_T1] = 1'b1;
       mask[EXT_TB0] = 1'b1;
@@ -46,33 +51,58 @@ module trk_mac_array
   for (genvar m = 0; m < 8; m++) begin : g_unit
     localparam int B_WIDTH = (m == 5 || m == 7) ? 19 : 18;
 
+    issue_t                            merged;
     logic                              issuing;
+    base_t                             base;
+    external_t                         external;
+    logic                              negate;
+    logic                              quadruple;
+    shift_t                            shift;
     logic [SOURCES-1:0]                a_enable;
     logic [SOURCES-1:0]                b_enable;
     logic signed [17:0]                operand_a;
     logic signed [B_WIDTH-1:0]         operand_b;
-    issue_t                            merged;
     logic signed [EXT_COUNT-1:0][39:0] externals;
 
-    // selects of every program, decoded before they are merged so that unused inputs drop out
+    // The programs give the issues of the next cycle, which are merged and registered here, and
+    // the operand selects of the next cycle, which each program registers for the sources that it
+    // can give this unit.
     always_comb begin
-      issuing = 1'b0;
-      a_enable = '0;
-      b_enable = '0;
       merged = ISSUE_IDLE;
       for (int p = 0; p < PROGRAMS; p++) begin
-        issuing |= issues[p][m].valid;
-        for (int s = 1; s < SOURCES; s++) begin
-          a_enable[s] |= issues[p][m].valid && issues[p][m].a == source_t'(s);
-          b_enable[s] |= issues[p][m].valid && issues[p][m].b == source_t'(s);
+        if (next_issues[p][m].valid) begin
+          merged.valid = 1'b1;
+          merged.base = base_t'(merged.base | next_issues[p][m].base);
+          merged.external = external_t'(merged.external | next_issues[p][m].external);
+          merged.negate |= next_issues[p][m].negate;
+          merged.quadruple |= next_issues[p][m].quadruple;
+          merged.shift = shift_t'(merged.shift | next_issues[p][m].shift);
         end
-        if (issues[p][m].valid) begin
-          merged.base = base_t'(merged.base | issues[p][m].base);
-          merged.external = external_t'(merged.external | issues[p][m].external);
-          merged.negate |= issues[p][m].negate;
-          merged.quadruple |= issues[p][m].quadruple;
-          merged.shift = shift_t'(merged.shift | issues[p][m].shift);
-        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        issuing <= 1'b0;
+      end else begin
+        issuing <= merged.valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      base <= merged.base;
+      external <= merged.external;
+      negate <= merged.negate;
+      quadruple <= merged.quadruple;
+      shift <= merged.shift;
+    end
+
+    always_comb begin
+      a_enable = '0;
+      b_enable = '0;
+      for (int p = 0; p < PROGRAMS; p++) begin
+        a_enable |= a_selects[p][m];
+        b_enable |= b_selects[p][m];
       end
     end
 
@@ -98,6 +128,7 @@ module trk_mac_array
         externals[EXT_T0 + i] = 40'($signed(translation[i])) <<< 16;
         externals[EXT_TB0 + i] = 40'($signed(camera_translation[i])) <<< 16;
       end
+      externals[EXT_SQUARE] = 40'sh1_0000_0000;
     end
 
     trk_mac #(
@@ -110,11 +141,11 @@ module trk_mac_array
       .issuing      (issuing),
       .operand_a    (operand_a),
       .operand_b    (operand_b),
-      .base         (merged.base),
-      .external     (merged.external),
-      .negate       (merged.negate),
-      .quadruple    (merged.quadruple),
-      .shift        (merged.shift),
+      .base         (base),
+      .external     (external),
+      .negate       (negate),
+      .quadruple    (quadruple),
+      .shift        (shift),
       .externals    (externals),
       .addend       (addends[m]),
       .sum          (sums[m]),

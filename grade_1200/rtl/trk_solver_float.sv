@@ -15,7 +15,9 @@ module trk_solver_float
 
   typedef enum logic [2:0] {
     IDLE,
+    START,
     MULTIPLY,
+    SHIFT,
     ALIGN,
     DIVIDE,
     COUNT,
@@ -23,10 +25,44 @@ module trk_solver_float
   } state_t;
 
   state_t state;
+  state_t next_state;
+
+  // one-hot copies of the state, and of the operation in its first step
+  logic start_multiply;
+  logic start_add;
+  logic start_reciprocal;
+  logic start_convert;
+  logic starting;
+  logic multiplying;
+  logic shifting;
+  logic aligning;
+  logic dividing;
+  logic counting;
+  logic normalizing;
+
+  // Operands are registered at the start, and the operation begins in the next cycle, so that the
+  // caller's operand multiplexers and the first step of an operation take a cycle each.
+  logic               operand_clk;
+  float_operation_t   held_operation;
+  logic signed [39:0] held_number;
+  solver_float_t      held_x;
+  solver_float_t      held_y;
+
+  trk_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (state == IDLE && start),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    held_operation <= operation;
+    held_number <= number;
+    held_x <= x;
+    held_y <= y;
+  end
 
   // working registers, shared by the operations
-  logic               work_clk;
-  logic               work_enable;
   logic               sign;
   logic signed [9:0]  exponent;
   logic        [39:0] magnitude;
@@ -34,19 +70,24 @@ module trk_solver_float
   logic        [23:0] digits;
   logic        [5:0]  leading;
   logic        [4:0]  steps;
+  logic        [4:0]  alignment;
+  logic               beyond;
 
   // operation done in this cycle, and its result
   logic          finish;
   solver_float_t outcome;
 
-  // product of the mantissas, four bits of the second a step from the bottom
-  logic [27:0] partial;
-  logic [47:0] product;
+  // Product of the mantissas, four bits of the second a step from the bottom. Those four bits are
+  // also held twice beside the digits, each copy driving half of the factor's bits.
+  logic [27:0]     partial;
+  logic [1:0][3:0] multiplier;
+  logic [47:0]     product;
 
-  assign partial = magnitude[27:0] + factor * digits[3:0];
+  assign partial = magnitude[27:0] + (factor[11:0] * multiplier[0])
+                   + ({factor[23:12], 12'd0} * multiplier[1]);
   assign product = {magnitude[23:0], digits};
 
-  // sum with the larger magnitude first
+  // sum with the larger magnitude first, the smaller aligned in a step of its own
   logic               x_larger;
   solver_float_t      larger;
   solver_float_t      smaller;
@@ -54,12 +95,18 @@ module trk_solver_float
   logic        [23:0] aligned;
   logic        [24:0] total;
 
-  assign x_larger = $signed(x.exponent) > $signed(y.exponent)
-                    || (x.exponent == y.exponent && x.mantissa >= y.mantissa);
-  assign larger = x_larger ? x : y;
-  assign smaller = x_larger ? y : x;
-  assign distance = 11'($signed(larger.exponent)) - 11'($signed(smaller.exponent));
-  assign aligned = distance > 11'sd24 ? 24'd0 : smaller.mantissa >> distance[4:0];
+  assign x_larger = $signed(held_x.exponent) > $signed(held_y.exponent)
+                    || (held_x.exponent == held_y.exponent && held_x.mantissa >= held_y.mantissa);
+  assign larger = x_larger ? held_x : held_y;
+  assign smaller = x_larger ? held_y : held_x;
+  // both differences of the exponents are formed beside the comparison
+  logic signed [10:0] x_over_y;
+  logic signed [10:0] y_over_x;
+
+  assign x_over_y = 11'($signed(held_x.exponent)) - 11'($signed(held_y.exponent));
+  assign y_over_x = 11'($signed(held_y.exponent)) - 11'($signed(held_x.exponent));
+  assign distance = x_larger ? x_over_y : y_over_x;
+  assign aligned = beyond ? 24'd0 : factor >> alignment;
 
   always_comb begin
     if (magnitude[39] == magnitude[38]) begin
@@ -86,187 +133,293 @@ module trk_solver_float
     end
   end
 
-  logic [39:0] normalized;
+  // The count is held three times, for the exponent and for each half of the normalized
+  // mantissa, each half shifted on its own.
+  logic [39:0]     normalized;
+  logic [1:0][5:0] shift_leading;
+  logic [39:0]     high_shifted;
+  logic [39:0]     low_shifted;
 
-  assign normalized = magnitude << leading;
+  assign high_shifted = magnitude << shift_leading[1];
+  assign low_shifted = magnitude << shift_leading[0];
+  assign normalized = {high_shifted[39:28], low_shifted[27:0]};
 
   always_comb begin
     finish = 1'b0;
     outcome = FLOAT_ZERO;
-    case (state)
-      IDLE: begin
-        if (start) begin
-          case (operation)
-            FLOAT_MULTIPLY: begin
-              finish = x.mantissa == '0 || y.mantissa == '0;
-            end
-            FLOAT_ADD: begin
-              finish = x.mantissa == '0 || y.mantissa == '0;
-              outcome = x.mantissa == '0 ? y : x;
-            end
-            FLOAT_CONVERT: begin
-              finish = number == '0;
-            end
-            default: begin
-            end
-          endcase
+    if (starting) begin
+      case (held_operation)
+        FLOAT_MULTIPLY: begin
+          finish = held_x.mantissa == '0 || held_y.mantissa == '0;
         end
-      end
-      MULTIPLY: begin
-        if (steps == 5'd0) begin
-          finish = 1'b1;
-          outcome.sign = sign;
-          if (product[47]) begin
-            outcome.mantissa = product[47:24];
-            outcome.exponent = exponent + 10'sd1;
-          end else begin
-            outcome.mantissa = product[46:23];
-            outcome.exponent = exponent;
-          end
+        FLOAT_ADD: begin
+          finish = held_x.mantissa == '0 || held_y.mantissa == '0;
+          outcome = held_x.mantissa == '0 ? held_y : held_x;
         end
-      end
-      ALIGN: begin
-        // magnitude[39:38] holds the two signs and factor the aligned mantissa
-        if (magnitude[39] == magnitude[38]) begin
-          finish = 1'b1;
-          outcome.sign = sign;
-          if (total[24]) begin
-            outcome.mantissa = total[24:1];
-            outcome.exponent = exponent + 10'sd1;
-          end else begin
-            outcome.mantissa = total[23:0];
-            outcome.exponent = exponent;
-          end
-        end else if (total == '0) begin
-          finish = 1'b1;
+        FLOAT_CONVERT: begin
+          finish = held_number == '0;
         end
-      end
-      DIVIDE: begin
-        if (steps == 5'd0) begin
-          finish = 1'b1;
-          outcome.sign = sign;
-          if (digits[23]) begin
-            outcome.mantissa = 24'h800000;
-            outcome.exponent = exponent + 10'sd1;
-          end else begin
-            outcome.mantissa = {digits[22:0], !difference[25]};
-            outcome.exponent = exponent;
-          end
+        default: begin
         end
-      end
-      NORMALIZE: begin
+      endcase
+    end else if (multiplying) begin
+      if (steps == 5'd0) begin
         finish = 1'b1;
         outcome.sign = sign;
-        outcome.mantissa = normalized[39:16];
-        outcome.exponent = exponent - 10'($signed({1'b0, leading}));
+        if (product[47]) begin
+          outcome.mantissa = product[47:24];
+          outcome.exponent = exponent + 10'sd1;
+        end else begin
+          outcome.mantissa = product[46:23];
+          outcome.exponent = exponent;
+        end
       end
-      default: begin
+    end else if (aligning) begin
+      // magnitude[39:38] holds the two signs and factor the aligned mantissa
+      if (magnitude[39] == magnitude[38]) begin
+        finish = 1'b1;
+        outcome.sign = sign;
+        if (total[24]) begin
+          outcome.mantissa = total[24:1];
+          outcome.exponent = exponent + 10'sd1;
+        end else begin
+          outcome.mantissa = total[23:0];
+          outcome.exponent = exponent;
+        end
+      end else if (total == '0) begin
+        finish = 1'b1;
       end
-    endcase
+    end else if (dividing) begin
+      if (steps == 5'd0) begin
+        finish = 1'b1;
+        outcome.sign = sign;
+        if (digits[23]) begin
+          outcome.mantissa = 24'h800000;
+          outcome.exponent = exponent + 10'sd1;
+        end else begin
+          outcome.mantissa = {digits[22:0], !difference[25]};
+          outcome.exponent = exponent;
+        end
+      end
+    end else if (normalizing) begin
+      finish = 1'b1;
+      outcome.sign = sign;
+      outcome.mantissa = normalized[39:16];
+      outcome.exponent = exponent - 10'($signed({1'b0, leading}));
+    end
   end
 
   // sequence
-  always_ff @(posedge clk) begin
+  always_comb begin
+    next_state = state;
     if (!rst_n) begin
-      state <= IDLE;
+      next_state = IDLE;
     end else begin
       case (state)
         IDLE: begin
-          if (start && !finish) begin
-            case (operation)
-              FLOAT_MULTIPLY:   state <= MULTIPLY;
-              FLOAT_ADD:        state <= ALIGN;
-              FLOAT_RECIPROCAL: state <= DIVIDE;
-              default:          state <= COUNT;
+          if (start) begin
+            next_state = START;
+          end
+        end
+        START: begin
+          if (finish) begin
+            next_state = IDLE;
+          end else begin
+            case (held_operation)
+              FLOAT_MULTIPLY:   next_state = MULTIPLY;
+              FLOAT_ADD:        next_state = SHIFT;
+              FLOAT_RECIPROCAL: next_state = DIVIDE;
+              default:          next_state = COUNT;
             endcase
           end
         end
         MULTIPLY, DIVIDE: begin
           if (steps == 5'd0) begin
-            state <= IDLE;
+            next_state = IDLE;
           end
         end
+        SHIFT: begin
+          next_state = ALIGN;
+        end
         ALIGN: begin
-          state <= finish ? IDLE : COUNT;
+          next_state = finish ? IDLE : COUNT;
         end
         COUNT: begin
-          state <= NORMALIZE;
+          next_state = NORMALIZE;
         end
         default: begin
-          state <= IDLE;
+          next_state = IDLE;
         end
       endcase
     end
   end
 
-  assign work_enable = (state == IDLE && start) || state == MULTIPLY || state == DIVIDE
-                       || state == ALIGN || state == COUNT;
+  always_ff @(posedge clk) begin
+    state <= next_state;
+  end
 
-  trk_clock_gate u_work_gate (
-    .clk         (clk),
-    .enable      (work_enable),
-    .test_enable (scan_en),
-    .gated_clk   (work_clk)
+  // the one-hot copies select the wide multiplexers of the working registers
+  always_ff @(posedge clk) begin
+    start_multiply <= next_state == START && operation == FLOAT_MULTIPLY;
+    start_add <= next_state == START && operation == FLOAT_ADD;
+    start_reciprocal <= next_state == START && operation == FLOAT_RECIPROCAL;
+    start_convert <= next_state == START && operation == FLOAT_CONVERT;
+    starting <= next_state == START;
+    multiplying <= next_state == MULTIPLY;
+    shifting <= next_state == SHIFT;
+    aligning <= next_state == ALIGN;
+    dividing <= next_state == DIVIDE;
+    counting <= next_state == COUNT;
+    normalizing <= next_state == NORMALIZE;
+  end
+
+  // Each working register has a clock gate of its own, so that it needs no hold multiplexer, and
+  // takes the one-hot sum of what the steps that write it give.
+  logic        next_sign;
+  logic [9:0]  next_exponent;
+  logic [39:0] next_magnitude;
+  logic [23:0] next_factor;
+  logic [23:0] next_digits;
+  logic [4:0]  next_steps;
+
+  always_comb begin
+    next_sign = 1'b0;
+    next_exponent = '0;
+    if (start_multiply) begin
+      next_sign |= held_x.sign ^ held_y.sign;
+      next_exponent |= held_x.exponent + held_y.exponent;
+    end
+    if (start_add) begin
+      next_sign |= larger.sign;
+      next_exponent |= larger.exponent;
+    end
+    if (start_reciprocal) begin
+      next_sign |= held_x.sign;
+      next_exponent |= -held_x.exponent - 10'sd1;
+    end
+    if (start_convert) begin
+      next_sign |= held_number[39];
+      next_exponent |= 10'sd39;
+    end
+  end
+
+  // the quotient of 2^47 by a mantissa of at least 2^23 lies in (2^23, 2^24]
+  always_comb begin
+    next_magnitude = '0;
+    if (start_add) begin
+      next_magnitude |= {larger.sign, smaller.sign, 14'd0, larger.mantissa};
+    end
+    if (start_reciprocal) begin
+      next_magnitude |= 40'h0000800000;
+    end
+    if (start_convert) begin
+      next_magnitude |= held_number[39] ? 40'(-held_number) : 40'(held_number);
+    end
+    if (multiplying) begin
+      next_magnitude |= 40'(partial[27:4]);
+    end
+    if (dividing) begin
+      next_magnitude |= !difference[25] ? 40'({difference[24:0], 1'b0})
+                                        : 40'({magnitude[24:0], 1'b0});
+    end
+    if (aligning) begin
+      next_magnitude |= {total[23:0], 16'd0};
+    end
+  end
+
+  always_comb begin
+    next_factor = '0;
+    if (start_multiply || start_reciprocal) begin
+      next_factor |= held_x.mantissa;
+    end
+    if (start_add) begin
+      next_factor |= smaller.mantissa;
+    end
+    if (shifting) begin
+      next_factor |= aligned;
+    end
+  end
+
+  always_comb begin
+    next_digits = '0;
+    next_steps = '0;
+    if (start_multiply) begin
+      next_digits |= held_y.mantissa;
+      next_steps |= 5'd6;
+    end
+    if (start_reciprocal) begin
+      next_steps |= 5'd24;
+    end
+    if (multiplying) begin
+      next_digits |= {partial[3:0], digits[23:4]};
+    end
+    if (dividing) begin
+      next_digits |= {digits[22:0], !difference[25]};
+    end
+    if (multiplying || dividing) begin
+      next_steps |= steps - 5'd1;
+    end
+  end
+
+  trk_gated_register #(
+    .WIDTH (11)
+  ) u_sign_exponent (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (starting),
+    .d       ({next_sign, next_exponent}),
+    .q       ({sign, exponent})
   );
 
-  always_ff @(posedge work_clk) begin
-    case (state)
-      IDLE: begin
-        case (operation)
-          FLOAT_MULTIPLY: begin
-            sign <= x.sign ^ y.sign;
-            exponent <= x.exponent + y.exponent;
-            magnitude <= '0;
-            factor <= x.mantissa;
-            digits <= y.mantissa;
-            steps <= 5'd6;
-          end
-          FLOAT_ADD: begin
-            sign <= larger.sign;
-            exponent <= larger.exponent;
-            magnitude <= {larger.sign, smaller.sign, 14'd0, larger.mantissa};
-            factor <= aligned;
-          end
-          FLOAT_RECIPROCAL: begin
-            // the quotient of 2^47 by a mantissa of at least 2^23 lies in (2^23, 2^24]
-            sign <= x.sign;
-            exponent <= -x.exponent - 10'sd1;
-            magnitude <= 40'h0000800000;
-            factor <= x.mantissa;
-            digits <= '0;
-            steps <= 5'd24;
-          end
-          default: begin
-            sign <= number[39];
-            exponent <= 10'sd39;
-            magnitude <= number[39] ? 40'(-number) : 40'(number);
-          end
-        endcase
-      end
-      MULTIPLY: begin
-        magnitude <= 40'(partial[27:4]);
-        digits <= {partial[3:0], digits[23:4]};
-        steps <= steps - 5'd1;
-      end
-      DIVIDE: begin
-        if (!difference[25]) begin
-          magnitude <= 40'({difference[24:0], 1'b0});
-        end else begin
-          magnitude <= 40'({magnitude[24:0], 1'b0});
-        end
-        digits <= {digits[22:0], !difference[25]};
-        steps <= steps - 5'd1;
-      end
-      ALIGN: begin
-        magnitude <= {total[23:0], 16'd0};
-      end
-      COUNT: begin
-        leading <= zeros;
-      end
-      default: begin
-      end
-    endcase
-  end
+  trk_gated_register #(
+    .WIDTH (40)
+  ) u_magnitude (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (starting || multiplying || dividing || aligning),
+    .d       (next_magnitude),
+    .q       (magnitude)
+  );
+
+  trk_gated_register #(
+    .WIDTH (24)
+  ) u_factor (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (start_multiply || start_add || start_reciprocal || shifting),
+    .d       (next_factor),
+    .q       (factor)
+  );
+
+  trk_gated_register #(
+    .WIDTH (37)
+  ) u_digits (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (start_multiply || start_reciprocal || multiplying || dividing),
+    .d       ({next_digits, next_steps, {2{next_digits[3:0]}}}),
+    .q       ({digits, steps, multiplier})
+  );
+
+  trk_gated_register #(
+    .WIDTH (6)
+  ) u_alignment (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (start_add),
+    .d       ({distance[4:0], distance > 11'sd24}),
+    .q       ({alignment, beyond})
+  );
+
+  trk_gated_register #(
+    .WIDTH (18)
+  ) u_leading (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (counting),
+    .d       ({3{zeros}}),
+    .q       ({leading, shift_leading})
+  );
 
   // result register
   logic result_clk;

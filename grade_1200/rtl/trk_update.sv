@@ -9,6 +9,9 @@ module trk_update
   input  logic                            warps_done,
   output logic                            running,
   output logic [6:0]                      time_step,
+  output logic                            next_running,
+  output logic [6:0]                      next_time_step,
+  output logic [TRACKED_STEPS-1:0]        next_step_at,
   input  logic [3:0][5:0][41:0]           gradients,
   input  logic [3:0]                      jac_shift,
   input  logic                            load_pose,
@@ -20,8 +23,10 @@ module trk_update
   input  logic signed [7:0][39:0]         accumulators,
   input  logic [7:0]                      result_valid,
   input  logic signed [7:0][17:0]         results,
-  output issue_t      [7:0]               issues,
-  output row_source_t [1:0]               row_select,
+  output issue_t      [7:0]               next_issues,
+  output logic        [7:0][SOURCES-1:0]  a_select,
+  output logic        [7:0][SOURCES-1:0]  b_select,
+  output row_source_t [1:0]               next_row_select,
   output logic        [5:0]               ring_rotate,
   output logic signed [7:0][39:0]         addends,
   output logic signed [SOURCES-1:0][18:0] sources
@@ -87,22 +92,50 @@ module trk_update
   localparam int COMPOSE_START [COMPOSE_TASKS] = '{25, 25, 28};
   localparam int COMPOSE_SLOT [COMPOSE_TASKS] = '{0, 1, 0};
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    next_running = running;
+    next_time_step = time_step;
     if (!rst_n) begin
-      running <= 1'b0;
-      time_step <= '0;
+      next_running = 1'b0;
+      next_time_step = '0;
     end else if (update_start) begin
-      running <= 1'b1;
-      time_step <= '0;
+      next_running = 1'b1;
+      next_time_step = '0;
     end else if (warp_start) begin
-      running <= 1'b1;
-      time_step <= 7'(WARP_TIME);
+      next_running = 1'b1;
+      next_time_step = 7'(WARP_TIME);
     end else if (running) begin
-      time_step <= time_step + 7'd1;
+      next_time_step = time_step + 7'd1;
       if (warps_done) begin
-        running <= 1'b0;
+        next_running = 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    running <= next_running;
+    time_step <= next_time_step;
+  end
+
+  // The step also one-hot, bit t set when running at step t. A tracking run ends with warps_done
+  // at step 82, so the count never wraps, and a start comes only between runs, after warps_done,
+  // so the chain below equals the decode of the counter without being cleared by a start. That
+  // keeps the starts, which come from the frame control, off the wide decode of the next step.
+  logic [TRACKED_STEPS-1:0] step_at;
+
+  always_comb begin
+    for (int t = 0; t < TRACKED_STEPS; t++) begin
+      if (t == 0) begin
+        next_step_at[t] = rst_n && update_start;
+      end else begin
+        next_step_at[t] = rst_n && ((t == WARP_TIME && warp_start)
+                                    || (step_at[t - 1] && !warps_done));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    step_at <= next_step_at;
   end
 
   function automatic logic at(logic [6:0] now, int offset);
@@ -114,16 +147,25 @@ module trk_update
   localparam int FLAGGED_STEPS = 31;
 
   logic [FLAGGED_STEPS-1:0] step_flags;
+  logic [FLAGGED_STEPS-1:0] next_flags;
 
-  always_ff @(posedge clk) begin
+  // a start comes only after the flags of the last update have run out, as for the chain above
+  always_comb begin
     if (!rst_n) begin
-      step_flags <= '0;
-    end else if (update_start) begin
-      step_flags <= FLAGGED_STEPS'(1);
+      next_flags = '0;
     end else begin
-      step_flags <= step_flags << 1;
+      next_flags = {step_flags[FLAGGED_STEPS-2:0], update_start};
     end
   end
+
+  always_ff @(posedge clk) begin
+    step_flags <= next_flags;
+  end
+
+  // steps of the products of S_k
+  logic [5:0] product_steps;
+
+  assign product_steps = step_at[PRODUCT_TIME +: 6];
 
   function automatic issue_t pair_product(source_t a, source_t b, logic first, logic negate,
                                           logic quadruple, shift_t shift);
@@ -162,29 +204,71 @@ module trk_update
     end
   end
 
-  // sum of the four gradients, element j in turn, twice
-  logic [2:0]         element;
+  // sum of the four gradients, element j in turn, twice, the element one-hot
+  logic [5:0]         element_select;
   logic signed [43:0] total;
   logic               total_clk;
   logic signed [43:0] held_total;
-  logic               first_pass;
-  logic               second_pass;
 
-  assign first_pass = running && time_step < 7'(SECOND_PASS_TIME);
-  assign second_pass = running && time_step >= 7'(SECOND_PASS_TIME)
-                       && time_step < 7'(SECOND_PASS_TIME + 6);
-  assign element = first_pass ? 3'(time_step) : 3'(time_step - 7'(SECOND_PASS_TIME));
+  // the element is also registered once for each partition's gradient, to spread its fan-out
+  logic [3:0][5:0] gradient_select;
 
-  always_comb begin
-    total = '0;
+  always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      total += 44'($signed(gradients[p][element > 3'd5 ? 3'd5 : element]));
+      for (int e = 0; e < 6; e++) begin
+        gradient_select[p][e] <= next_step_at[e] || next_step_at[SECOND_PASS_TIME + e];
+      end
     end
   end
 
+  for (genvar e = 0; e < 6; e++) begin : g_element
+    assign element_select[e] = step_at[e] || step_at[SECOND_PASS_TIME + e];
+  end
+
+  logic signed [3:0][41:0] selected;
+
+  always_comb begin
+    selected = '0;
+    for (int p = 0; p < 4; p++) begin
+      for (int e = 0; e < 6; e++) begin
+        if (gradient_select[p][e]) begin
+          selected[p] |= gradients[p][e];
+        end
+      end
+    end
+  end
+
+  // four gradients to two rows, then one prefix add
+  logic [3:0][43:0] extended;
+  logic [43:0]      first_sum;
+  logic [43:0]      first_carry;
+  logic [43:0]      second_sum;
+  logic [43:0]      second_carry;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      extended[p] = 44'($signed(selected[p]));
+    end
+  end
+
+  assign first_sum = extended[0] ^ extended[1] ^ extended[2];
+  assign first_carry = ((extended[0] & extended[1]) | (extended[0] & extended[2])
+                        | (extended[1] & extended[2])) << 1;
+  assign second_sum = first_sum ^ first_carry ^ extended[3];
+  assign second_carry = ((first_sum & first_carry) | (first_sum & extended[3])
+                         | (first_carry & extended[3])) << 1;
+
+  trk_prefix_adder #(
+    .WIDTH (44)
+  ) u_total_adder (
+    .a   (second_sum),
+    .b   (second_carry),
+    .sum (total)
+  );
+
   trk_clock_gate u_total_gate (
     .clk         (clk),
-    .enable      (first_pass || second_pass),
+    .enable      (element_select != '0),
     .test_enable (scan_en),
     .gated_clk   (total_clk)
   );
@@ -215,14 +299,17 @@ module trk_update
   assign reducing = running && time_step >= 7'(SECOND_PASS_TIME + 1)
                     && time_step <= 7'(SECOND_PASS_TIME + 6);
 
+  // the scale is held twice, the copy driving only the shifter of the reduction
+  logic [4:0] shifter_scale;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scale <= '0;
+      shifter_scale <= '0;
     end else if (measuring) begin
-      if (time_step == 7'd1) begin
+      if (time_step == 7'd1 || excess > scale) begin
         scale <= excess;
-      end else if (excess > scale) begin
-        scale <= excess;
+        shifter_scale <= excess;
       end
     end
   end
@@ -230,7 +317,7 @@ module trk_update
   logic signed [17:0] reduced;
   logic signed [43:0] shifted_total;
 
-  assign shifted_total = held_total >>> scale;
+  assign shifted_total = held_total >>> shifter_scale;
 
   trk_gated_register #(
     .WIDTH (18)
@@ -242,32 +329,17 @@ module trk_update
     .q       (reduced)
   );
 
-  // delta from S_k in the accumulator of unit k, shifted by E_k - 28 + nG - JAC_SHIFT + F_k
-  logic [2:0]         delta_index;
-  logic [2:0]         delta_element;
-  logic               delta_shift_load;
-  logic               delta_load;
-  logic signed [10:0] delta_shift;
-  logic signed [10:0] next_shift;
-  logic [2:0]         next_element;
+  // Delta from S_k in the accumulator of unit k, shifted by E_k - 28 + nG - JAC_SHIFT + F_k. The
+  // element whose shift is found and the element that is aligned are one-hot, and the shift is
+  // held as the right shift of the aligner.
+  logic [5:0] shift_element;
+  logic [5:0] delta_element;
 
-  always_comb begin
-    delta_index = 3'(time_step - 7'(DELTA_TIME - 1));
-    next_element = 3'(DELTA_ORDER[0]);
-    delta_element = 3'(DELTA_ORDER[0]);
-    for (int n = 0; n < 6; n++) begin
-      if (delta_index == 3'(n)) begin
-        next_element = 3'(DELTA_ORDER[n]);
-      end
-      if (delta_index == 3'(n + 1)) begin
-        delta_element = 3'(DELTA_ORDER[n]);
-      end
-    end
+  for (genvar n = 0; n < 6; n++) begin : g_delta_step
+    assign shift_element[DELTA_ORDER[n]] = step_at[DELTA_TIME - 1 + n];
+    assign delta_element[DELTA_ORDER[n]] = step_at[DELTA_TIME + n];
   end
 
-  assign delta_shift_load = running && time_step >= 7'(DELTA_TIME - 1)
-                            && time_step < 7'(DELTA_TIME + 5);
-  assign delta_load = running && time_step >= 7'(DELTA_TIME) && time_step < 7'(DELTA_TIME + 6);
   // the part of the shift common to all elements, once nG is known
   logic signed [10:0] common_shift;
 
@@ -281,37 +353,58 @@ module trk_update
     .q       (common_shift)
   );
 
-  assign next_shift = 11'($signed(heads[next_element][27:18])) + common_shift
-                      + (next_element >= 3'd3 ? 11'sd16 : 11'sd14);
+  logic signed [9:0]  exponent;
+  logic signed [10:0] next_shift;
+  logic [5:0]         next_right;
+  logic [5:0]         right;
+
+  always_comb begin
+    exponent = '0;
+    for (int k = 0; k < 6; k++) begin
+      if (shift_element[k]) begin
+        exponent |= heads[k][27:18];
+      end
+    end
+  end
+
+  assign next_shift = 11'(exponent) + common_shift
+                      + (shift_element[5:3] != '0 ? 11'sd16 : 11'sd14);
+
+  always_comb begin
+    if (next_shift > 11'sd20) begin
+      next_right = '0;
+    end else if (next_shift < -11'sd39) begin
+      next_right = 6'd59;
+    end else begin
+      next_right = 6'(11'sd20 - next_shift);
+    end
+  end
 
   trk_gated_register #(
-    .WIDTH (11)
-  ) u_delta_shift (
+    .WIDTH (6)
+  ) u_delta_right (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (delta_shift_load),
-    .d       (next_shift),
-    .q       (delta_shift)
+    .enable  (shift_element != '0),
+    .d       (next_right),
+    .q       (right)
   );
 
   logic signed [39:0] product;
   logic signed [59:0] widened;
-  logic [5:0]         right;
   logic signed [59:0] aligned;
   logic signed [17:0] delta;
 
-  assign product = accumulators[delta_element];
-  assign widened = 60'(product) <<< 20;
-
   always_comb begin
-    if (delta_shift > 11'sd20) begin
-      right = '0;
-    end else if (delta_shift < -11'sd39) begin
-      right = 6'd59;
-    end else begin
-      right = 6'(11'sd20 - delta_shift);
+    product = '0;
+    for (int k = 0; k < 6; k++) begin
+      if (delta_element[k]) begin
+        product |= accumulators[k];
+      end
     end
   end
+
+  assign widened = 60'(product) <<< 20;
 
   assign aligned = widened >>> right;
   assign delta = aligned > 60'sd131071 ? 18'sd131071
@@ -325,60 +418,104 @@ module trk_update
     ) u_register (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (delta_load && delta_element == 3'(k)),
+      .enable  (delta_element[k]),
       .d       (delta),
       .q       (deltas[k])
     );
   end
 
-  // E on units 0 to 5, S_k on the same units, the products of N and u, then the composition rows
+  // Issues of the next cycle, their operand selects registered: E on units 0 to 5, S_k on the same
+  // units, the products of N and u, then the composition rows.
   always_comb begin
-    issues = '{default: ISSUE_IDLE};
-    row_select = '{default: ROW_NONE};
-    ring_rotate = '0;
+    next_issues = '{default: ISSUE_IDLE};
+    next_row_select = '{default: ROW_NONE};
     for (int i = 0; i < 3; i++) begin
       for (int m = 0; m < 6; m++) begin
-        if (step_flags[i]) begin
-          issues[m] = pair_product(source_t'(SRC_R0 + STRETCH_A[m]),
-                                   source_t'(SRC_R0 + STRETCH_B[m]), i == 0, 1'b1, 1'b0,
-                                   SHIFT_13);
+        if (next_flags[i]) begin
+          next_issues[m] = pair_product(source_t'(SRC_R0 + STRETCH_A[m]),
+                                        source_t'(SRC_R0 + STRETCH_B[m]), i == 0, 1'b1, 1'b0,
+                                        SHIFT_13);
         end
       end
     end
     for (int j = 0; j < 6; j++) begin
-      if (running && time_step >= 7'(PRODUCT_TIME) && time_step < 7'(PRODUCT_TIME + 6)) begin
-        issues[j] = issue_product(SRC_GM, source_t'(SRC_HM0 + j),
-                                  at(time_step, PRODUCT_TIME) ? BASE_ZERO : BASE_ACCUMULATOR,
-                                  1'b0, SHIFT_11);
-        ring_rotate[j] = 1'b1;
+      if (next_step_at[PRODUCT_TIME +: 6] != '0) begin
+        next_issues[j] = issue_product(SRC_GM, source_t'(SRC_HM0 + j),
+                                       next_step_at[PRODUCT_TIME] ? BASE_ZERO : BASE_ACCUMULATOR,
+                                       1'b0, SHIFT_11);
       end
     end
     for (int p = 0; p < PAIRS; p++) begin
-      if (step_flags[PAIR_SCHEDULE[p].start]) begin
-        issues[PAIR_SCHEDULE[p].unit] = pair_product(PAIR_SCHEDULE[p].first_a,
-                                                     PAIR_SCHEDULE[p].first_b, 1'b1,
-                                                     PAIR_SCHEDULE[p].first_negate,
-                                                     PAIR_SCHEDULE[p].first_quadruple, SHIFT_13);
+      if (next_flags[PAIR_SCHEDULE[p].start]) begin
+        next_issues[PAIR_SCHEDULE[p].unit] = pair_product(PAIR_SCHEDULE[p].first_a,
+                                                          PAIR_SCHEDULE[p].first_b, 1'b1,
+                                                          PAIR_SCHEDULE[p].first_negate,
+                                                          PAIR_SCHEDULE[p].first_quadruple,
+                                                          SHIFT_13);
       end
-      if (step_flags[PAIR_SCHEDULE[p].start + 1]) begin
-        issues[PAIR_SCHEDULE[p].unit] = pair_product(PAIR_SCHEDULE[p].second_a,
-                                                     PAIR_SCHEDULE[p].second_b, 1'b0,
-                                                     PAIR_SCHEDULE[p].second_negate,
-                                                     PAIR_SCHEDULE[p].second_quadruple, SHIFT_13);
+      if (next_flags[PAIR_SCHEDULE[p].start + 1]) begin
+        next_issues[PAIR_SCHEDULE[p].unit] = pair_product(PAIR_SCHEDULE[p].second_a,
+                                                          PAIR_SCHEDULE[p].second_b, 1'b0,
+                                                          PAIR_SCHEDULE[p].second_negate,
+                                                          PAIR_SCHEDULE[p].second_quadruple,
+                                                          SHIFT_13);
       end
     end
     for (int task_index = 0; task_index < COMPOSE_TASKS; task_index++) begin
       for (int k = 0; k < 3; k++) begin
-        if (step_flags[COMPOSE_START[task_index] + k]) begin
-          row_select[COMPOSE_SLOT[task_index]] = row_source(PHASE_COMPOSE, task_index, k);
+        if (next_flags[COMPOSE_START[task_index] + k]) begin
+          next_row_select[COMPOSE_SLOT[task_index]] = row_source(PHASE_COMPOSE, task_index, k);
           for (int j = 0; j < 4; j++) begin
-            issues[4 * COMPOSE_SLOT[task_index] + j] = row_step(PHASE_COMPOSE, task_index,
-                                                                COMPOSE_SLOT[task_index], j, k);
+            next_issues[4 * COMPOSE_SLOT[task_index] + j] =
+              row_step(PHASE_COMPOSE, task_index, COMPOSE_SLOT[task_index], j, k);
           end
         end
       end
     end
   end
+
+  function automatic logic [1:0][7:0][SOURCES-1:0] used_sources();
+    logic [1:0][7:0][SOURCES-1:0] used;
+    issue_t                       step;
+    used = '0;
+    for (int m = 0; m < 6; m++) begin
+      used[0][m][SRC_R0 + STRETCH_A[m]] = 1'b1;
+      used[1][m][SRC_R0 + STRETCH_B[m]] = 1'b1;
+      used[0][m][SRC_GM] = 1'b1;
+      used[1][m][SRC_HM0 + m] = 1'b1;
+    end
+    for (int p = 0; p < PAIRS; p++) begin
+      used[0][PAIR_SCHEDULE[p].unit][PAIR_SCHEDULE[p].first_a] = 1'b1;
+      used[1][PAIR_SCHEDULE[p].unit][PAIR_SCHEDULE[p].first_b] = 1'b1;
+      used[0][PAIR_SCHEDULE[p].unit][PAIR_SCHEDULE[p].second_a] = 1'b1;
+      used[1][PAIR_SCHEDULE[p].unit][PAIR_SCHEDULE[p].second_b] = 1'b1;
+    end
+    for (int task_index = 0; task_index < COMPOSE_TASKS; task_index++) begin
+      for (int k = 0; k < 3; k++) begin
+        for (int j = 0; j < 4; j++) begin
+          step = row_step(PHASE_COMPOSE, task_index, COMPOSE_SLOT[task_index], j, k);
+          used[0][4 * COMPOSE_SLOT[task_index] + j][step.a] = 1'b1;
+          used[1][4 * COMPOSE_SLOT[task_index] + j][step.b] = 1'b1;
+        end
+      end
+    end
+    return used;
+  endfunction
+
+  localparam logic [1:0][7:0][SOURCES-1:0] USED = used_sources();
+
+  trk_operand_select #(
+    .A_USED (USED[0]),
+    .B_USED (USED[1])
+  ) u_select (
+    .clk         (clk),
+    .next_issues (next_issues),
+    .a_select    (a_select),
+    .b_select    (b_select)
+  );
+
+  // the rings move with the products of S_k
+  assign ring_rotate = {6{product_steps != '0}};
 
   // E in s18.20 from units 0 to 5, then N in s18.20 and u in s18.18, each taken three cycles
   // after its second product. Registers 0 to 5 take E at step 5 and a pair of their own unit
@@ -461,27 +598,50 @@ module trk_update
     return (40'($signed(delta_values[select - 4'd6])) <<< 17) | 40'sh1000;
   endfunction
 
+  // The steps at which the units take an addend are registered from the next step once for each
+  // unit, so that each copy selects the addend of one unit alone.
+  localparam int ADDEND_STEPS [8] = '{2, 19, 20, 21, 22, 23, 27, 30};
+
+  function automatic int addend_index(int step);
+    for (int n = 0; n < 8; n++) begin
+      if (ADDEND_STEPS[n] == step) begin
+        return n;
+      end
+    end
+    return 0;
+  endfunction
+
+  logic [7:0][7:0] addend_at;
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 8; m++) begin
+      for (int n = 0; n < 8; n++) begin
+        addend_at[m][n] <= next_flags[ADDEND_STEPS[n]];
+      end
+    end
+  end
+
   always_comb begin
+    int unit;
     addends = '0;
     for (int m = 0; m < 6; m++) begin
-      if (step_flags[2]) begin
+      if (addend_at[m][addend_index(2)]) begin
         addends[m] = STRETCH_A[m] == STRETCH_B[m] ? 40'sh1_0000_1000 : 40'sh1000;
       end
     end
     for (int p = 0; p < PAIRS; p++) begin
-      if (step_flags[PAIR_SCHEDULE[p].start + 2]) begin
+      if (addend_at[PAIR_SCHEDULE[p].unit][addend_index(PAIR_SCHEDULE[p].start + 2)]) begin
         addends[PAIR_SCHEDULE[p].unit] = pair_addend(PAIR_SCHEDULE[p].addend, stored[5:0],
                                                      deltas);
       end
     end
     for (int task_index = 0; task_index < COMPOSE_TASKS; task_index++) begin
-      if (step_flags[COMPOSE_START[task_index] + 2]) begin
-        for (int j = 0; j < 3; j++) begin
-          addends[4 * COMPOSE_SLOT[task_index] + j] =
-            (40'($signed(rotation[task_index][j])) <<< 20) | 40'sh8_0000;
+      for (int j = 0; j < 4; j++) begin
+        unit = 4 * COMPOSE_SLOT[task_index] + j;
+        if (addend_at[unit][addend_index(COMPOSE_START[task_index] + 2)]) begin
+          addends[unit] = j == 3 ? (40'($signed(translation[task_index])) <<< 20) | 40'sh8_0000
+                                 : (40'($signed(rotation[task_index][j])) <<< 20) | 40'sh8_0000;
         end
-        addends[4 * COMPOSE_SLOT[task_index] + 3] =
-          (40'($signed(translation[task_index])) <<< 20) | 40'sh8_0000;
       end
     end
   end

@@ -6,15 +6,21 @@ module trk_warp_derive
   input  logic                            scan_en,
   input  logic                            running,
   input  logic [6:0]                      time_step,
+  input  logic                            next_running,
+  input  logic [6:0]                      next_time_step,
+  input  logic [TRACKED_STEPS-1:0]        next_step_at,
   input  logic [95:0]                     intrinsics,
   input  logic [15:0]                     huber,
   input  logic signed [2:0][2:0][15:0]    camera_rotation,
   input  logic signed [2:0][15:0]         camera_translation,
   input  logic [7:0]                      result_valid,
   input  logic signed [7:0][17:0]         results,
-  output issue_t      [7:0]               issues,
-  output row_source_t [1:0]               row_select,
+  output issue_t      [7:0]               next_issues,
+  output logic        [7:0][SOURCES-1:0]  a_select,
+  output logic        [7:0][SOURCES-1:0]  b_select,
+  output row_source_t [1:0]               next_row_select,
   output logic [1:0]                      rotation_camera,
+  output logic [1:0]                      next_rotation_camera,
   output logic [1:0]                      beat_camera,
   output logic signed [2:0][2:0][15:0]    held_rotation,
   output logic signed [2:0][15:0]         held_translation,
@@ -76,32 +82,65 @@ module trk_warp_derive
     return now == 7'(offset);
   endfunction
 
-  // the camera multiplexer follows the rotation rows
+  // the camera multiplexer follows the rotation rows, registered from the next step
+
   always_comb begin
-    rotation_camera = 2'd3;
+    next_rotation_camera = 2'd3;
     for (int c = 2; c >= 0; c--) begin
-      if (time_step <= 7'(CAMERA_TIME[c])) begin
-        rotation_camera = 2'(c);
+      if (next_time_step <= 7'(CAMERA_TIME[c])) begin
+        next_rotation_camera = 2'(c);
       end
     end
   end
 
-  // unit controls
+  always_ff @(posedge clk) begin
+    rotation_camera <= next_rotation_camera;
+  end
+
+  // unit controls of the next cycle, with their operand selects registered
   always_comb begin
-    issues = '{default: ISSUE_IDLE};
-    row_select = '{default: ROW_NONE};
+    next_issues = '{default: ISSUE_IDLE};
+    next_row_select = '{default: ROW_NONE};
     for (int t = 0; t < TASKS; t++) begin
       for (int k = 0; k < 3; k++) begin
-        if (running && at(time_step, SCHEDULE[t].start + k)) begin
-          row_select[SCHEDULE[t].slot] = row_source(SCHEDULE[t].phase, SCHEDULE[t].row, k);
+        if (next_step_at[SCHEDULE[t].start + k]) begin
+          next_row_select[SCHEDULE[t].slot] = row_source(SCHEDULE[t].phase, SCHEDULE[t].row, k);
           for (int j = 0; j < 4; j++) begin
-            issues[4 * SCHEDULE[t].slot + j] = row_step(SCHEDULE[t].phase, SCHEDULE[t].row,
-                                                        SCHEDULE[t].slot, j, k);
+            next_issues[4 * SCHEDULE[t].slot + j] = row_step(SCHEDULE[t].phase, SCHEDULE[t].row,
+                                                             SCHEDULE[t].slot, j, k);
           end
         end
       end
     end
   end
+
+  function automatic logic [1:0][7:0][SOURCES-1:0] used_sources();
+    logic [1:0][7:0][SOURCES-1:0] used;
+    issue_t                       step;
+    used = '0;
+    for (int t = 0; t < TASKS; t++) begin
+      for (int k = 0; k < 3; k++) begin
+        for (int j = 0; j < 4; j++) begin
+          step = row_step(SCHEDULE[t].phase, SCHEDULE[t].row, SCHEDULE[t].slot, j, k);
+          used[0][4 * SCHEDULE[t].slot + j][step.a] = 1'b1;
+          used[1][4 * SCHEDULE[t].slot + j][step.b] = 1'b1;
+        end
+      end
+    end
+    return used;
+  endfunction
+
+  localparam logic [1:0][7:0][SOURCES-1:0] USED = used_sources();
+
+  trk_operand_select #(
+    .A_USED (USED[0]),
+    .B_USED (USED[1])
+  ) u_select (
+    .clk         (clk),
+    .next_issues (next_issues),
+    .a_select    (a_select),
+    .b_select    (b_select)
+  );
 
   // Q and d of the rotation rows, Rw and tw of the transform rows
   logic [2:0] rotated;
@@ -233,10 +272,25 @@ module trk_warp_derive
     end
   end
 
-  // intrinsics of the camera whose beats begin, held for its third beat
+  // intrinsics of the camera whose beats begin, held for its third beat, the camera multiplexer
+  // registered from the next step
   logic [111:0] held_intrinsics;
+  logic [1:0]   next_beat_camera;
 
-  assign beat_camera = camera_next;
+  always_comb begin
+    next_beat_camera = '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int b = 0; b < 3; b++) begin
+        if (next_running && at(next_time_step, BEAT_TIME[c] + b - 1)) begin
+          next_beat_camera = 2'(c);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_camera <= next_beat_camera;
+  end
 
   trk_gated_register #(
     .WIDTH (112)
