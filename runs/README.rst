@@ -289,6 +289,40 @@ SRAMs and, for the top, without the partitions.
      - 0
      - 38,903, 41,726
      - 178.4 x 182.5, 509.8 x 382.3
+   * - speed grade, release 1.1's RTL at 0.833 ns (``make grade-synth``)
+     - ``fe93ccb``
+     - ``trk_cam``, ``seoul_trk``
+     - synthesis
+     - -146.9, -364.5
+     - -16,750, -197,855
+     - not run
+     - not run
+     - not run
+     - 40,355, 42,905
+     - not placed
+   * - speed grade, release 1.1's RTL, placed and clock trees
+     - ``16a785f``
+     - ``trk_cam``, ``seoul_trk``
+     - clock tree (``runs/grade_1200_first.rst``)
+     - +27.4, -67.9 after the trees (placed +4.3, +22.2)
+     - 0, -9,219
+     - +15.0 and +5.0 ps at FF (flow)
+     - not run
+     - not run
+     - 40,355, 42,905
+     - 179.6 x 182.5, 509.8 x 382.3
+   * - speed grade with slices and restructured arithmetic
+     - ``e1acc22``
+     - ``trk_cam``, ``seoul_trk``
+     - clock tree (``runs/grade_1200_place.rst``); the top's global route
+       ends with 1 overflowed edge
+     - +27.3, +14.6 after the trees (placed +7.0, +19.1)
+     - 0, 0
+     - +15.0 and +14.9 ps at FF (flow)
+     - 0 placed; 1 at the top's global route
+     - not run
+     - 40,678, 45,625
+     - 179.7 x 182.5, 509.8 x 382.3
 
 Records
 -------
@@ -330,6 +364,12 @@ Records
   netlists of the partition and of release 1.2's top, and the IR with it.
 - ``handoff_release_1_2.sha256``: the manifest of release 1.2's hand-off.
 - ``release_1_2.rst``: the release run of release 1.2.
+- ``grade_1200_first.rst``: the 1.2 GHz speed grade's first synthesis,
+  placement and clock trees with release 1.1's RTL, and the causes of the
+  top's miss.
+- ``grade_1200_place.rst``: the speed grade's placement and clock trees with
+  its stream slices and restructured arithmetic, the trials not taken, and
+  the worst paths of both levels.
 
 Pictures
 --------
@@ -343,4 +383,6 @@ the IR maps at 1.25 times peak power of the release run, drawn by
 with its new registers marked, and ``seoul_trk_eco_placed.png`` the first
 attempt with the cells that it added to the released placement
 (``make eco-picture``). ``seoul_trk_vt.png`` shows release 1.2's routed top
-with its swapped cells marked (``make vt-picture``).
+with its swapped cells marked (``make vt-picture``). ``grade_1200_trk_cam_place.png`` and
+``grade_1200_seoul_trk_place.png`` show the speed grade's placed levels at
+``e1acc22`` (``make grade-pictures``).

@@ -1,0 +1,162 @@
+Speed grade: placement and clock trees at 0.833 ns
+=================================================
+
+The speed grade's RTL at commit ``e1acc22`` (release 1.1's with the ``cam1``
+and ``cam3`` stream slices, the restructured top arithmetic and the
+partition's 80-cycle quiet hold) was synthesized and laid out through the clock
+tree of both levels by ``make grade-place``, the clock-tree stages, and ``make
+grade-check-floorplan grade-check-targets grade-pictures grade-ir``. Scan
+flops, clock gates, OCV and uncertainty are in. The top is placed against the
+partition's views from its clock-tree stage. Endpoints after the trees were
+listed by ``grade_1200/scripts/stage_endpoints.tcl``.
+
+.. image:: grade_1200_seoul_trk_place.png
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells (synthesis)
+     - Die (um)
+     - Placed WNS, ideal clocks (ps)
+     - SLVT placed
+     - After the tree, repaired: setup SS / hold SS / hold FF (ps)
+     - SLVT after the tree
+   * - ``trk_cam``
+     - 40,678
+     - 179.712 x 182.520
+     - +7.0
+     - 0.0%
+     - +27.3 / +33.2 / +15.0
+     - 0.0%
+   * - ``seoul_trk``
+     - 45,625
+     - 509.760 x 382.320
+     - +19.1
+     - 0.0%
+     - +14.6 / +30.6 / +14.9
+     - 16.5%
+
+Both levels are non-negative at SS after their trees with propagated clocks,
+which is the bar that the speed grade's RTL freeze asks of this stage. Both
+pass the floorplan check (17 and 19 items) and the target check (cells at most
+1.5 times the planned sizes, SLVT at most 32%).
+
+Worst paths
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - Worst path
+     - Slack (ps)
+     - Cause
+   * - ``trk_cam`` placed
+     - ``u_gather.texel[5]`` to ``u_interpolator.u_tree.sum[5]``
+     - +7.0
+     - 21 levels of the bilinear tree from the gathered texel
+   * - ``trk_cam`` after the tree
+     - ``u_warp.normal_y[8]`` to ``u_warp.rotate[1].u_second.u_tree.sum[11]``
+     - +27.3
+     - the warp's second rotation product, registered on both sides
+   * - ``seoul_trk`` placed
+     - ``u_float.u_factor.q[0]`` to ``u_float.multiplying``
+     - +19.1
+     - the float solver's operand factor into its state, 22 levels
+   * - ``seoul_trk`` after the tree
+     - ``g_unit[2].u_mac.held_two[8]`` to ``g_unit[2].u_mac.product_sum[24]``
+     - +14.9
+     - a unit's product, now in carry-save form, and the skew between the
+       operand and product clock gates
+   * - ``seoul_trk`` after the tree
+     - ``cam1_valid`` to ``g_stream[1].g_slice.u_slice.write_side``
+     - +24.5
+     - the pin into the slice's control, 420 ps after the top's clock
+   * - ``seoul_trk`` after the tree
+     - ``u_downlink.dl_data[70]`` to ``u_cam1/dl_data[70]``
+     - +29.7
+     - the downlink bus across H into the north-west partition
+
+Only three of the top's endpoints lie under 30 ps after its tree.
+
+What changed and why
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Top placed (ps, SLVT)
+     - Top right after the tree (ps)
+     - Top after the tree, repaired (ps, SLVT)
+   * - release 1.1's RTL (``runs/grade_1200_first.rst``)
+     - +22.2, 12.9%
+     - -104.2
+     - -67.9, 10.3%
+   * - with the stream slices
+     - +3.5, 0.0%
+     - -76.9
+     - +1.4, 11.0%
+   * - with the slices, C2 opened at the ``cam3`` pins
+     - +0.9, 0.0%
+     - -104.5
+     - +4.4, 11.7%
+   * - with the slices and the restructured arithmetic (this run)
+     - +19.1, 0.0%
+     - -49.1
+     - +14.6, 16.5%
+
+The slices take the ``cam1`` and ``cam3`` streams off the top's worst paths,
+since a flop beside the pins now starts the climb up the channel. The
+arithmetic's operand selection a cycle ahead, its carry-save products and its
+one-hot controls halve the miss right after the tree, which matters because
+the repair after the tree does not use the clock tree while the miss is over
+4% of the period.
+
+Trials that were not taken
+--------------------------
+
+* Partition lanes (divider step in SRT form, gather and interpolator registers
+  moved, an accumulator stage, two more cycles in the iteration): synthesis
+  went from -150.8 to -30.5 ps, but the layout placed at +8.7 ps and read +16.2
+  ps after the tree, against +7.0 and +27.3 ps with release 1.1's lanes, with
+  3.8% more area and a die 6.6 um wider. The partition keeps release 1.1's
+  lanes and the iteration stays at 634 cycles.
+* The slices fenced into a band at the foot of C1 and C2 (30 and 90 um
+  tall): the top placed at +31.5 and +5.1 ps but global routing overflowed at
+  the channels' mouths (223 and 566 edges), so the slices stay free. Without
+  the fence they sit in the south strip beside their channel (``cam1``'s at
+  x = 123 to 201 um, ``cam3``'s at x = 329 to 385 um).
+
+Clock trees
+-----------
+
+The partition's tree reaches its registers at 192.0 to 205.9 ps (13.8 ps of
+skew) and its SRAMs at up to 242.9 ps. The top's registers have a mean
+arrival of 539.6 ps at SS and 345.0 ps at FF (release 1.1: 462.5 and 291.3
+ps), and the trunk delays the C1 and C2 taps to 331.8 and 327.2 ps at SS
+against a target of 334.7 ps, so that each partition's registers sit near the
+top's mean. The top's latency runs from 286.2 ps at the partitions' pins to
+635.4 ps at the record SRAMs (349.2 ps of setup skew in the report, against
+200.5 ps in release 1.2).
+
+Power grid
+----------
+
+With M8 and M9 straps at 6 um, the flow's placed estimate (20% activity, 1.25
+times) reads 0.40% (VDD) and 0.49% (VSS) at the partition and 1.54% and 1.13%
+at the top, whose worst cell lies among the configuration registers at
+(413.3, 118.0) um. These are not sign-off figures.
+
+Not yet run
+-----------
+
+Global routing of the top with this RTL ends with one overflowed edge after
+its repair, at (364.8, 5.1) um in the south strip beside C2's mouth, where
+three clock nets meet the stream nets; its timing before the repair read
+-81.3 ps. Routing, sign-off beyond ``size``, flat timing and the glitch runs
+belong to the first full pass.
