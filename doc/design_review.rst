@@ -9,7 +9,9 @@ a second reading of the plan and the requirements, and E1 from the drift run
 of the model after release 1.0, fixed by the ECO of release 1.1. Findings G1
 to G5 come from a reading of the plan of release 1.2, the Vt recovery of
 release 1.1's routed top with the arrays' glitch power. Bench runs are named
-as in ``tb/README.rst``.
+as in ``tb/README.rst``. The plan of the 1.2 GHz speed grade had a review of its
+own, whose findings S1 to S5 stand in the table at the end under that
+review's numbering.
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +241,79 @@ four distinct banks for every footprint on both maps), the partition area at
 53%, the south-edge pin pitch, the track counts in H, C1 and C2, the
 arbitration and SRAM address cycle, the SRAM read path and the 0.5% and 1.9%
 IR split.
+
+Speed grade
+-----------
+
+One reading of the requirements, the plan of the 1.2 GHz speed grade, the
+released project and the sign-off tool's help. Its findings are numbered as
+that review numbers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The top's ceiling carried over from ``seoul_trk`` (28,000 planned,
+       42,000 at 1.5 times) leaves 274 cells over release 1.2's 41,726,
+       while slices on six interfaces add about 880 to 1,750 cells.
+     - high
+     - The speed grade's levels take twice the planned sizes corrected at
+       release 1.0's RTL freeze (39,000 and 41,000); the project's own check
+       keeps 1.5 times. The configuration copy may go to pay for slices.
+     - Sign-off ``size`` and ``make grade-check-targets`` at the first
+       synthesis (``runs/grade_1200_first.rst``: 40,355 and 42,905 cells)
+       and after the changes (``runs/grade_1200_place.rst``: 40,678 and
+       45,625, slices about 1,000); the copy stays.
+   * - S2
+     - Edge slices change what the bench sees: a two-entry pose slice empties
+       the pose register early, a camera slice reset with the top raises
+       ``camN_ready`` in cycle 3 and takes a beat while its partition is in
+       reset, and ``camN_frame`` and ``pose_tag`` were left out.
+     - high
+     - A slice is invisible at the ports but for latency: it carries every
+       field, a camera slice leaves reset with the partitions' extra stage,
+       a pose slice counts as part of the pose register. Slices stand only
+       where a wire needs them.
+     - Release 1.1's bench at 0.833 ns, every run (``reset_core``,
+       ``reset_both``, ``pose_stall`` among them), and the slice's unit bench
+       (``make grade-units``: back-pressure on either side, throughput,
+       resets with 0, 1 and 2 beats held). Only ``cam1`` and ``cam3`` have
+       slices; the record and pose ports keep 31 and 127 ps at 833 ps.
+   * - S3
+     - The four cameras' 30-cycle stagger is compute, not downlink, and the
+       iteration has 6 cycles of room (634 of 640), so one product stage
+       costs about 5.
+     - medium
+     - All cycles added inside the iteration are at most 6 together; the
+       product path is closed by structure, operand selection ahead,
+       placement, skew and SLVT first.
+     - The workload run at 0.833 ns: ``iteration_cycles`` 634 (none added),
+       ``update_cycles`` 53; placed and clock-tree timing of the products
+       (``runs/grade_1200_place.rst``).
+   * - S4
+     - An RTL freeze at -42 ps placed cannot close, since placed slack
+       predicts routed slack within a few picoseconds and the real trees and
+       flat timing only take slack away.
+     - medium
+     - The trial's RTL work goes on to within about 5% placed; the freeze
+       needs non-negative setup at SS after the clock tree with propagated
+       clocks at both levels, and flat timing read at the first route.
+     - Placed +7.0 and +19.1 ps, after the trees +27.3 and +14.6 ps
+       (``runs/grade_1200_place.rst``). Flat timing at the first route is
+       not run yet.
+   * - S5
+     - Release 1.2's top drops 1.746% of 1.9% at sign-off's power and 1.82%
+       with glitches, about 2.06% scaled to 833 ps.
+     - low
+     - The top's grid is sized to at most about 1.8% at sign-off's power, and
+       the glitch power and IR runs are repeated on the speed grade.
+     - M8 and M9 straps at 6 um instead of 10 um, on the flow's placed
+       estimate (``runs/grade_1200_first.rst``). Sign-off ``ir`` of
+       ``seoul_trk_1200``, the stacked IR check and the glitch IR run are not
+       run yet.

@@ -511,3 +511,33 @@ reset, unmodified, because the nodes' parsers are held idle.
 
 After ``core_rst_n`` rises, ``rec_ready`` rises in the third and each
 ``camN_ready`` in the fourth ``core_clk`` cycle.
+
+Speed grade
+-----------
+
+The 1.2 GHz speed grade (``trk_cam_1200``, ``seoul_trk_1200``) has the same
+ports, registers, formats and outcomes as release 1.1, with ``core_clk`` at
+833 ps. The port budgets are the same absolute times. Its differences at the
+ports are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Speed grade
+   * - ``cam1_*``, ``cam3_*``
+     - a beat reaches the partition one cycle later, through a two-entry
+       register slice; after a frame's last beat ``camN_ready`` falls two
+       cycles later than on ``cam0`` and ``cam2``, so up to three beats of
+       the next frame are taken and held, in order, until the partition loads
+       that frame; during BIST the pins stay closed and the held beats go to
+       the partition when BIST ends, where it discards through the next
+       ``cam_last``
+   * - every ready and ``pose_valid``
+     - reset behaviour as above: each falls at the third rising edge at which
+       ``core_rst_n`` is low, and ``camN_ready`` rises in the fourth cycle
+       after it rises; beats held in a slice at that edge are lost
+   * - ``quiet`` (partition ``STATUS`` bit 3)
+     - the totals are committed, and ``quiet`` rises, at least 80
+       ``core_clk`` cycles after it falls (64 in release 1.1), so that a
+       sampling phase outlasts one ring read of ``STATUS``

@@ -1009,3 +1009,186 @@ through logic. Every multiply-accumulate unit registers its operands and its
 product, so its multiplier is registered on both sides. Units 3 to 5 also
 add the ring heads through logic, and their accumulators drive
 ``sums[5:3]`` out of the unit without a register.
+
+Speed grade
+-----------
+
+Release 2.0 is a 1.2 GHz speed grade of release 1.2 for the same socket:
+``core_clk`` at 833 ps at SS (0.63 V, 100 C), with every other requirement
+unchanged. The uncertainty (28 ps setup, 8 ps hold), OCV, hold corner, modes,
+ring and scan-shift clocks and the absolute port budgets (420, 470 and 380 ps,
+the ring 5.0 ns) are release 1.1's, because the fabric's repeater flops and
+their wires do not change with the clock. The function and the ports are
+release 1.1's, and release 1.1's testbench runs at the new period. The sign-off
+levels are ``trk_cam_1200`` and ``seoul_trk_1200``. The speed grade's RTL,
+constraints, flow scripts and settings are its own, in ``grade_1200/``, so
+that every file that builds releases 1.0 to 1.2 stays as it is.
+
+Changes against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Reason
+   * - register slices on the ``cam1`` and ``cam3`` streams
+     - ``seoul_trk``, ``trk_stream_slice``
+     - after the top's clock tree these streams missed by up to 68 ps, since
+       they arrive 420 ps after the top's register clock and climb their
+       channel for about 160 ps into a partition clocked ahead of the top
+   * - one mask register for each camera stream, beside its pins
+     - ``seoul_trk``
+     - the single mask register drove ``cam0_ready`` from about 295 um away
+   * - ``quiet`` held low for at least 80 ``core_clk`` cycles (64 before)
+     - ``trk_cam_counters``
+     - 64 cycles last 53 ns at 833 ps, shorter than one ring read of
+       ``STATUS`` (six ``ring_clk`` cycles), so back-to-back reads could miss
+       a sampling phase
+   * - operand selects registered a cycle ahead, from each program's next
+       state, one for each source that the program gives a unit
+     - ``trk_operand_select``, ``trk_update``, ``trk_warp_derive``,
+       ``trk_jacobian``, ``trk_config_precompute``, ``trk_mac_array``
+     - the step counters, not the data, decided the operand multiplexers
+       in front of the units (-364.5 ps at synthesis)
+   * - each unit holds operand b as radix-4 digits and keeps its product in
+       carry-save form, the carry-propagate add moving into the accumulate
+       stage; operand and digit registers held twice against fan-out
+     - ``trk_mac``, ``trk_mac_multiplier``, ``trk_mac_tree``,
+       ``trk_prefix_adder``
+     - the product, registered on both sides, was the top's worst path after
+       the clock tree
+   * - one-hot step chain, a 4:2 compressor for the gradient sum, the squares'
+       offset as a first addend, one-hot state copies in the inverter and the
+       float solver, whose operations register their operands
+     - ``trk_update``, ``trk_jacobian``, ``trk_inverter``,
+       ``trk_solver_float``
+     - decodes and fan-out of the state registers
+
+The partition needs no RTL change for its timing: with release 1.1's lanes it
+places at +7.0 ps and reads +27.3 ps after its clock tree without SLVT. A
+trial that rebuilt the divider step, the gather and interpolator registers and
+the accumulator loop, with two more lane stages, placed at +8.7 ps and read
++16.2 ps after the tree, so it was not taken. The top places at +19.1 ps and
+reads +14.6 ps after its tree (``runs/grade_1200_place.rst``).
+
+Cycles inside the iteration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The iteration has 6 cycles of room (634 of 640), and every cycle added inside
+it, in the lanes, the update and the channels together, counts against them.
+The four cameras' warps are computed one after another on the eight
+multiply-accumulate units (72 products, 9 to 10 cycles a camera), so their
+stagger is compute and yields no cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Cycles added
+     - Figure at 833 ps
+   * - lanes
+     - 0
+     - ``lane_rate`` 0.9552
+   * - update
+     - 0
+     - ``update_cycles`` 53
+   * - channels and slices
+     - 0
+     - ``iteration_cycles`` 634
+
+Each float operation of the inversion now takes one more cycle to register
+its operands, and each addition one more to align, so the inversion of the
+keyframe switch takes 3,881 cycles instead of 3,328 and a full switch about
+22,450. The switch lies outside the iteration.
+
+The slices lie on the frame load, outside the iteration, and add no cycle to
+it.
+
+Register slices
+~~~~~~~~~~~~~~~
+
+A slice is a two-entry first-in first-out register stage with full throughput.
+It carries every field of its stream (``camN_data``, ``camN_frame`` and
+``camN_last``, 73 bits), and none of its outputs depends combinationally on an
+input. A free entry loads the input in every cycle, so that only the control
+registers see ``camN_valid`` and the partition's ready. The slice adds one
+cycle between the pins and the partition, and is otherwise invisible at the
+ports:
+
+* It leaves reset with the partitions' extra stage (the top's ``core_rst_q``),
+  so ``camN_ready`` rises in the fourth ``core_clk`` cycle after
+  ``core_rst_n`` rises, and falls at the third rising edge at which
+  ``core_rst_n`` is low. Beats held in the slice at that edge are lost with
+  the partition's state.
+* The pin's ready is the slice's ready masked by a register that closes while
+  the core enters reset, during BIST, and one cycle after the partition's own
+  ready falls. A partition holding a frame therefore holds the pin, as before.
+  After a frame's last beat, ``camN_ready`` of a sliced camera falls two cycles
+  later than that of an unsliced one, so up to three beats of the next frame
+  can be taken (one in the partition's port registers, two in the slice). They
+  wait there, in order, and the partition takes them when it loads its next
+  frame.
+* During BIST the pin is closed and the slice keeps its beats. The partition
+  takes them when BIST ends and discards through the next ``cam_last``, as it
+  does with the beats in its own port registers.
+
+The record and pose ports get no slice. In release 1.2's routed top their
+worst port paths have 138 ps (``rec_data``) and 234 ps (``pose_ready``) of
+slack at 940 ps, which leaves about 31 and 127 ps at 833 ps.
+
+Floorplan
+~~~~~~~~~
+
+The die (509.76 x 382.32 um), its pins and their order are release 1.2's,
+read from its routed database. The partition keeps release 1.2's height of
+182.52 um, which two rows and H fill, and takes its width from 53% of its
+synthesized area (cells and SRAMs): 179.712 um against 178.416 um. The column
+east of C2 held release 1.2's top logic at 28% of its south half, so it has
+room for far wider partitions than the speed grade needs.
+
+The wider partitions would put the west 2.3 um of the frozen ``cam3`` pins
+(x = 368.8 to 375.9 um) under the south-east partition, and global routing
+overflowed in the south strip at its corner. The east partitions therefore
+stand so that C2 opens at the pins' west edge: C1 is 9.31 um, C2 11.99 um and
+H 11.83 um, all within the 12 um limit, and the column narrows only to
+129.01 um. The ``cam1`` pins (x = 178.5 to 185.6 um) lie 1.2 um under the
+west partition and otherwise in C1 (179.71 to 189.02 um). A partition that
+place_macro rounds east past its spot is placed a track further west.
+
+Each slice sits in the 5.4 um strip along the south edge beside the foot of
+its channel, and its stream climbs the channel on M5 and M7 to H and then
+runs west to the partition's stream pins, as in release 1.2. Fencing the
+slices into the channels' feet overflowed global routing at the channels'
+mouths, so the placer keeps them free. The stream corridors keep their M7
+straps and get no via from M8.
+
+Power grid
+~~~~~~~~~~
+
+The speed grade draws about 940/833 times release 1.2's power. Release 1.2's
+top dropped 1.746% of its 1.9% share at sign-off's power, and 1.82% with the
+arrays' glitches, which would scale to about 2.06%. The top's M8 and M9
+straps therefore go from a 10 um to a 6 um pitch, at the same 2 um width. A
+5 um pitch would leave 0.5 um between straps of that length, under the 1 um
+the technology asks for. The aim is at most about 1.8% at sign-off's power,
+so that the glitches stay inside the 1.9% share. The shares stay 0.5% and
+1.9%, 3% stacked at 1.25 times peak, and the SRAMs keep their 2.0 and 1.4 mW.
+The flow's placed estimate (every net at 20% activity) of release 1.0's top
+reads 1.41% (VDD) and 1.24% (VSS) at its worst cell, and that of the speed
+grade's top 1.54% and 1.13% with the denser straps (1.50% and 1.81% with
+release 1.2's straps and release 1.1's RTL). Sign-off's ``ir`` of the routed
+speed grade judges the aim.
+
+Size
+~~~~
+
+The planned sizes, as corrected at release 1.0's RTL freeze, are 39,000
+cells for the partition and 41,000 for the top's own logic. Sign-off's ceiling
+for the speed grade is twice that, and the project's own check keeps 1.5
+times (58,500 and 61,500). Synthesized at 833 ps, the partition has 40,678
+cells (release 1.0: 38,911) and the top 45,625 (release 1.1: 41,732), of
+which about 1,000 are the two slices and about 1,700 the restructured
+arithmetic. The redundant core-domain copy of the configuration stays, since
+both levels are far inside their ceilings.
