@@ -117,6 +117,51 @@ one-hot controls halve the miss right after the tree, which matters because
 the repair after the tree does not use the clock tree while the miss is over
 4% of the period.
 
+Function checks
+---------------
+
+``signoff run signoff/LEVEL_1200.toml --only design,bench,coverage,mutants``
+in a clean clone, at ``0b3b78a`` for ``trk_cam_1200`` and at ``e1acc22``
+for ``seoul_trk_1200``, passed every item: release 1.1's bench at 0.833 ns
+(15 of 15 items, ``iteration_cycles`` 634, ``lane_rate`` 0.9552,
+``update_cycles`` 53, ``rotation_departure`` 23,934), coverage, and mutants
+at 28 of 30 and 18 of 20 at each level. The power window moves from 28,376 to
+28,837 ns, since the inversion of the keyframe switch is 553 cycles longer.
+The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw
+     - Mutant
+   * - ``trk_cam_1200``, all
+     - ``trk_sram_256x128``: ``ram_ce`` of feature bank 0 stuck at 1
+   * - ``trk_cam_1200``, all
+     - ``trk_sync``: the ring node's ``rst_n`` stuck at 1 in the status
+       synchronizer
+   * - ``trk_cam_1200``, control
+     - ``trk_gather``: ``sampler_rst_q`` stuck at 1 in the clear of
+       ``read_valid``
+   * - ``trk_cam_1200``, control
+     - ``trk_cam_counters``: bit 1 of the quiet hold counter inverted, which
+       only shifts the commit of the totals within the hold
+   * - ``seoul_trk_1200``, all
+     - ``trk_mac``: bit 1 of one shift position's field stuck at 0 in unit
+       0's lower half, new with the speed grade's arithmetic and not yet
+       analysed
+   * - ``seoul_trk_1200``, all
+     - ``trk_uplink_receive``: ``beat_valid`` stuck at 1 in the held-frame
+       condition of uplink 2
+   * - ``seoul_trk_1200``, control
+     - ``trk_cam_frame_control``: ``bist_done`` stuck at 1 in ``u_cam2``'s
+       BIST finish
+   * - ``seoul_trk_1200``, control
+     - ``trk_cam_bank_mux``: ``write_bank[4]`` stuck at 1 in ``u_cam1``'s
+       feature bank enable
+
+The bench is locked as release 1.1's, so a better test for these survivors
+would be a bench of the speed grade's own; none is written yet.
+
 Trials that were not taken
 --------------------------
 
