@@ -73,3 +73,37 @@ step. Release 1.2 adds one step, ``make check-vt-scripts``, which runs the Vt
 stage's three checks on the small inputs of ``tests/vt`` in under a second.
 The checks that need release 1.2's routed top, and its parasitics from
 sign-off, run in ``make signoff``, since building them takes about 25 minutes.
+
+Release 2.0
+-----------
+
+The speed grade adds five steps: lock, design and bench of its levels at
+0.833 ns (``make grade-ci-function``), the register slice's unit bench in
+both simulators, the partition's first placement with its floorplan check
+and that check's damaged copy, and the early constraint checks of the
+partition's first placement and the top's synthesized netlist. Both runs
+below are ``.ci/run`` in a fresh clone with an empty HOME.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Speed grade steps (s)
+     - Release steps in turn (s)
+     - Top's function checks beside (s)
+     - Whole run
+   * - ``d43a166``, the speed grade's steps after the release steps
+     - 270 (57, 30, 14, 1, 168)
+     - 1,183
+     - 1,134
+     - 1,453 s (24 min 13 s), 28 passed
+   * - ``e7ff4eb``, the speed grade's steps beside the release steps
+     - 278 (62, 31, 16, 1, 168)
+     - 1,211
+     - 1,108
+     - 1,211 s (20 min 11 s), 28 passed
+
+The speed grade's steps make the patched copy of release 1.1's sources in
+their first minute, about 15 minutes before the ECO step needs it, so the
+two never make it at once. For the first five minutes the run asks for
+about 16 threads of the machine's 15 cores.
