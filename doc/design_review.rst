@@ -304,7 +304,7 @@ that review numbers them.
      - The trial's RTL work goes on to within about 5% placed; the freeze
        needs non-negative setup at SS after the clock tree with propagated
        clocks at both levels, and flat timing read at the first route.
-     - Placed +7.0 and +19.1 ps, after the trees +27.3 and +14.6 ps
+     - Placed +7.0 and +10.8 ps, after the trees +27.3 and +14.1 ps
        (``runs/grade_1200_place.rst``). Flat timing at the first route is
        not run yet.
    * - S5

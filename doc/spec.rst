@@ -1070,8 +1070,8 @@ The partition needs no RTL change for its timing: with release 1.1's lanes it
 places at +7.0 ps and reads +27.3 ps after its clock tree without SLVT. A
 trial that rebuilt the divider step, the gather and interpolator registers and
 the accumulator loop, with two more lane stages, placed at +8.7 ps and read
-+16.2 ps after the tree, so it was not taken. The top places at +19.1 ps and
-reads +14.6 ps after its tree (``runs/grade_1200_place.rst``).
++16.2 ps after the tree, so it was not taken. The top places at +10.8 ps and
+reads +14.1 ps after its tree (``runs/grade_1200_place.rst``).
 
 Cycles inside the iteration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1157,11 +1157,14 @@ H 11.83 um, all within the 12 um limit, and the column narrows only to
 west partition and otherwise in C1 (179.71 to 189.02 um). A partition that
 place_macro rounds east past its spot is placed a track further west.
 
-Each slice sits in the 5.4 um strip along the south edge beside the foot of
-its channel, and its stream climbs the channel on M5 and M7 to H and then
-runs west to the partition's stream pins, as in release 1.2. Fencing the
-slices into the channels' feet overflowed global routing at the channels'
-mouths, so the placer keeps them free. The stream corridors keep their M7
+The stream of each sliced camera climbs its channel on M5 and M7 to H and
+then runs west to the partition's stream pins, as in release 1.2. ``cam1``'s
+slice is placed freely and lands in the south strip under the west partition
+beside its pins. ``cam3``'s slice is held in C2 in a 40 um band right above
+the strip, because placed freely it spread through the strip under the
+south-east partition, where ``cam2``'s stream drops to its partition, and
+global routing overflowed there. Holding both slices in bands that start at
+the die edge overflowed the channels' mouths instead. The stream corridors keep their M7
 straps and get no via from M8.
 
 Power grid
@@ -1177,7 +1180,7 @@ so that the glitches stay inside the 1.9% share. The shares stay 0.5% and
 1.9%, 3% stacked at 1.25 times peak, and the SRAMs keep their 2.0 and 1.4 mW.
 The flow's placed estimate (every net at 20% activity) of release 1.0's top
 reads 1.41% (VDD) and 1.24% (VSS) at its worst cell, and that of the speed
-grade's top 1.54% and 1.13% with the denser straps (1.50% and 1.81% with
+grade's top 0.95% and 1.20% with the denser straps (1.50% and 1.81% with
 release 1.2's straps and release 1.1's RTL). Sign-off's ``ir`` of the routed
 speed grade judges the aim.
 

@@ -227,7 +227,7 @@ grade-check-floorplan: $(foreach level,$(GRADE_CHECK_LEVELS),$(GRADE_BUILD)/$(le
 grade-check-floorplan-bad: $(foreach level,$(GRADE_CHECK_LEVELS),$(GRADE_BUILD)/$(level)/$(GRADE_CHECK_STAGE).odb) $(if $(filter seoul_trk,$(GRADE_CHECK_LEVELS)),$(GRADE_FROZEN_PINS))
 	@for level in $(GRADE_CHECK_LEVELS); do \
 	  report=$(GRADE_BUILD)/$$level/reports/check_floorplan_bad.txt; \
-	  LEVEL=$$level BUILD_DIR=$(GRADE_BUILD)/$$level STAGE=$(GRADE_CHECK_STAGE) $(PNR) tests/cases/floorplan_damage.tcl > $$report 2>&1 \
+	  LEVEL=$$level BUILD_DIR=$(GRADE_BUILD)/$$level STAGE=$(GRADE_CHECK_STAGE) $(PNR) tests/cases/grade_floorplan_damage.tcl > $$report 2>&1 \
 	    || { tail -5 $$report; exit 1; }; \
 	  if LEVEL=$$level BUILD_DIR=$(GRADE_BUILD)/$$level STAGE=damaged FROZEN_PINS=$(GRADE_FROZEN_PINS) $(PNR) $(GRADE)/scripts/check_floorplan.tcl >> $$report 2>&1; then \
 	    echo "floorplan check passed a damaged $$level"; exit 1; \

@@ -314,12 +314,13 @@ SRAMs and, for the top, without the partitions.
    * - speed grade with slices and restructured arithmetic
      - ``e1acc22``
      - ``trk_cam``, ``seoul_trk``
-     - clock tree (``runs/grade_1200_place.rst``); the top's global route
-       ends with 1 overflowed edge
-     - +27.3, +14.6 after the trees (placed +7.0, +19.1)
+     - clock tree, the top to global route with ``cam3``'s slice kept in C2
+       (``runs/grade_1200_place.rst``)
+     - +27.3, +14.1 after the trees (placed +7.0, +10.8; +14.1 at the top's
+       global route)
      - 0, 0
-     - +15.0 and +14.9 ps at FF (flow)
-     - 0 placed; 1 at the top's global route
+     - +15.0 and +15.0 ps at FF (flow)
+     - 0
      - not run
      - 40,678, 45,625
      - 179.7 x 182.5, 509.8 x 382.3

@@ -4,8 +4,11 @@ Speed grade: placement and clock trees at 0.833 ns
 The speed grade's RTL at commit ``e1acc22`` (release 1.1's with the ``cam1``
 and ``cam3`` stream slices, the restructured top arithmetic and the
 partition's 80-cycle quiet hold) was synthesized and laid out through the clock
-tree of both levels by ``make grade-place``, the clock-tree stages, and ``make
-grade-check-floorplan grade-check-targets grade-pictures grade-ir``. Scan
+tree of both levels, and the top through global routing, by ``make
+grade-place``, the clock-tree and global-route stages, and ``make
+grade-check-floorplan grade-check-floorplan-bad grade-check-targets
+grade-pictures grade-ir``, with the floorplan of the commit that adds this
+paragraph (``cam3``'s slice kept in C2). Scan
 flops, clock gates, OCV and uncertainty are in. The top is placed against the
 partition's views from its clock-tree stage. Endpoints after the trees were
 listed by ``grade_1200/scripts/stage_endpoints.tcl``.
@@ -35,15 +38,18 @@ Results
    * - ``seoul_trk``
      - 45,625
      - 509.760 x 382.320
-     - +19.1
+     - +10.8
      - 0.0%
-     - +14.6 / +30.6 / +14.9
-     - 16.5%
+     - +14.1 / +31.5 / +15.0
+     - 0.0%
 
 Both levels are non-negative at SS after their trees with propagated clocks,
 which is the bar that the speed grade's RTL freeze asks of this stage. Both
-pass the floorplan check (17 and 19 items) and the target check (cells at most
-1.5 times the planned sizes, SLVT at most 32%).
+pass the floorplan check (17 and 20 items, and fail it as they must on
+damaged copies with 5 and 8 faults) and the target check (cells at most 1.5
+times the planned sizes, SLVT at most 32%). The top's global route has no
+overflow (10.25% of tracks used) and reads +14.1 ps at SS and +14.1 ps of hold
+at FF after its repair, at 10.4% SLVT; before the repair it read -55.8 ps.
 
 Worst paths
 -----------
@@ -64,24 +70,24 @@ Worst paths
      - +27.3
      - the warp's second rotation product, registered on both sides
    * - ``seoul_trk`` placed
-     - ``u_float.u_factor.q[0]`` to ``u_float.multiplying``
-     - +19.1
-     - the float solver's operand factor into its state, 22 levels
+     - ``g_unit[1].u_mac.held_two[16]`` to ``g_unit[1].u_mac.product_sum[24]``
+     - +10.8
+     - a unit's product in carry-save form, 14 levels from the digit register
    * - ``seoul_trk`` after the tree
-     - ``g_unit[2].u_mac.held_two[8]`` to ``g_unit[2].u_mac.product_sum[24]``
-     - +14.9
-     - a unit's product, now in carry-save form, and the skew between the
-       operand and product clock gates
+     - ``g_unit[5].u_mac.held_a[11]`` to ``g_unit[5].u_mac.product_sum[12]``
+     - +14.1
+     - the same product, with the skew between the operand and product clock
+       gates
    * - ``seoul_trk`` after the tree
-     - ``cam1_valid`` to ``g_stream[1].g_slice.u_slice.write_side``
-     - +24.5
-     - the pin into the slice's control, 420 ps after the top's clock
+     - ``u_update.addend_at[29]`` to ``u_store.g_ring[5].entries[231]``
+     - +15.4
+     - the update's addend into the matrix store's ring
    * - ``seoul_trk`` after the tree
-     - ``u_downlink.dl_data[70]`` to ``u_cam1/dl_data[70]``
-     - +29.7
-     - the downlink bus across H into the north-west partition
+     - ``u_frame.chunk[1]`` to ``u_frame.cost_sum[34]``
+     - +18.6
+     - the frame control's cost sum
 
-Only three of the top's endpoints lie under 30 ps after its tree.
+84 of the top's endpoints lie under 30 ps after its tree.
 
 What changed and why
 --------------------
@@ -105,10 +111,14 @@ What changed and why
      - +0.9, 0.0%
      - -104.5
      - +4.4, 11.7%
-   * - with the slices and the restructured arithmetic (this run)
+   * - with the slices and the restructured arithmetic
      - +19.1, 0.0%
      - -49.1
-     - +14.6, 16.5%
+     - +14.6, 16.5%; global route overflowed at the mouth of C2
+   * - the same with ``cam3``'s slice kept in C2 (this run)
+     - +10.8, 0.0%
+     - -49.9
+     - +14.1, 0.0%; global route clean, +14.1 after its repair
 
 The slices take the ``cam1`` and ``cam3`` streams off the top's worst paths,
 since a flop beside the pins now starts the climb up the channel. The
@@ -171,37 +181,41 @@ Trials that were not taken
   ps after the tree, against +7.0 and +27.3 ps with release 1.1's lanes, with
   3.8% more area and a die 6.6 um wider. The partition keeps release 1.1's
   lanes and the iteration stays at 634 cycles.
-* The slices fenced into a band at the foot of C1 and C2 (30 and 90 um
-  tall): the top placed at +31.5 and +5.1 ps but global routing overflowed at
-  the channels' mouths (223 and 566 edges), so the slices stay free. Without
-  the fence they sit in the south strip beside their channel (``cam1``'s at
-  x = 123 to 201 um, ``cam3``'s at x = 329 to 385 um).
+* Both slices fenced into a band at the foot of C1 and C2, from the die edge
+  up (30 and 90 um tall): the top placed at +31.5 and +5.1 ps but global
+  routing overflowed at the channels' mouths (223 and 566 edges).
+* The slices left free, and the lowest 30 um of C1 and C2 opened to any cell:
+  ``cam3``'s slice spread through the south strip under the south-east
+  partition, where ``cam2``'s stream drops to its partition, and global
+  routing overflowed there (23 edges, x = 362 to 368 um). Left free without
+  that opening, it overflowed by one edge after the repair.
+
+The floorplan therefore keeps only ``cam3``'s slice in C2, in a 40 um band
+right above the south strip (an exclusive region), and leaves ``cam1``'s
+slice free, which the placer puts in the strip under the west partition
+beside its pins.
 
 Clock trees
 -----------
 
 The partition's tree reaches its registers at 192.0 to 205.9 ps (13.8 ps of
 skew) and its SRAMs at up to 242.9 ps. The top's registers have a mean
-arrival of 539.6 ps at SS and 345.0 ps at FF (release 1.1: 462.5 and 291.3
-ps), and the trunk delays the C1 and C2 taps to 331.8 and 327.2 ps at SS
-against a target of 334.7 ps, so that each partition's registers sit near the
-top's mean. The top's latency runs from 286.2 ps at the partitions' pins to
-635.4 ps at the record SRAMs (349.2 ps of setup skew in the report, against
-200.5 ps in release 1.2).
+arrival of 487.0 ps at SS and 302.6 ps at FF (release 1.1: 462.5 and 291.3
+ps), and the trunk delays the C1 and C2 taps so that each partition's
+registers sit near the top's mean. The top's latency runs from 238.9 ps at
+the partitions' pins to 609.6 ps at the record SRAMs (370.7 ps of setup skew
+in the report, against 200.5 ps in release 1.2).
 
 Power grid
 ----------
 
 With M8 and M9 straps at 6 um, the flow's placed estimate (20% activity, 1.25
-times) reads 0.40% (VDD) and 0.49% (VSS) at the partition and 1.54% and 1.13%
-at the top, whose worst cell lies among the configuration registers at
-(413.3, 118.0) um. These are not sign-off figures.
+times) reads 0.40% (VDD) and 0.49% (VSS) at the partition and 0.95% and 1.20%
+at the top, whose worst cells lie in the top's logic at (427.4, 51.6) and
+(429.4, 51.3) um. These are not sign-off figures.
 
 Not yet run
 -----------
 
-Global routing of the top with this RTL ends with one overflowed edge after
-its repair, at (364.8, 5.1) um in the south strip beside C2's mouth, where
-three clock nets meet the stream nets; its timing before the repair read
--81.3 ps. Routing, sign-off beyond ``size``, flat timing and the glitch runs
-belong to the first full pass.
+Detailed routing, sign-off beyond ``size``, flat timing, the Vt stage and the
+glitch runs belong to the first full pass.

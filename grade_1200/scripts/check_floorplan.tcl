@@ -257,13 +257,15 @@ if {$level eq "trk_cam"} {
   check "die" [expr {$die_width > $die_height && abs($die_width / $die_height - 4.0 / 3.0) < 0.01}] \
     [format "%.3f x %.3f um, 4:3 with the long side south" $die_width $die_height]
 
-  # keep-outs: channels and the column's north half take repeaters, the top's logic the column's south half
+  # keep-outs: channels and the column's north half take repeaters, the top's logic the column's south half,
+  # and cam3's slice the foot of C2
   if {[dict size $boxes] == 4} {
     lassign [site_size $site] site_width
     set column_x [expr {[lindex [dict get $boxes 2] 2] + [snap_down $channel_limit $site_width]}]
+    set slice_top [expr {[lindex [dict get $boxes 0] 1] + $slice_band}]
     set areas [list \
       C1 [list [lindex [dict get $boxes 0] 2] [lindex [dict get $boxes 0] 1] [lindex [dict get $boxes 2] 0] $die_y1] \
-      C2 [list [lindex [dict get $boxes 2] 2] [lindex [dict get $boxes 0] 1] $column_x $die_y1] \
+      C2 [list [lindex [dict get $boxes 2] 2] $slice_top $column_x $die_y1] \
       H [list $die_x0 [lindex [dict get $boxes 0] 3] $column_x [lindex [dict get $boxes 1] 1]] \
       "column north" [list $column_x [expr {($die_y0 + $die_y1) / 2}] $die_x1 $die_y1]]
     set uncovered {}
@@ -295,7 +297,24 @@ if {$level eq "trk_cam"} {
       }
     }
     check "keep-outs" [expr {[llength $uncovered] == 0 && [llength $strays] <= 0.01 * $logic}] \
-      "soft blockages over C1, C2, H and the column's north half (missing: $uncovered); [llength $strays] of $logic logic cells there (at most 1%), such as [lrange $strays 0 1]"
+      "soft blockages over C1, C2 above cam3's slice, H and the column's north half (missing: $uncovered); [llength $strays] of $logic logic cells there (at most 1%), such as [lrange $strays 0 1]"
+
+    # cam3's slice: every register in C2 within the band above the south strip
+    set foot [list [lindex [dict get $boxes 2] 2] [lindex [dict get $boxes 0] 1] $column_x $slice_top]
+    lassign $foot x0 y0 x1 y1
+    set found 0
+    set outside {}
+    foreach inst [$block getInsts] {
+      if {![regexp $slice_c2_pattern [$inst getName]]} continue
+      incr found
+      lassign [box_um [$inst getBBox]] bx0 by0 bx1 by1
+      # the legalizer may leave a cell one site past the band's snapped edge
+      if {$bx0 < $x0 - $site_width || $by0 < $y0 - 0.01 || $bx1 > $x1 + $site_width || $by1 > $y1 + 0.01} {
+        lappend outside [$inst getName]
+      }
+    }
+    check "stream slice" [expr {$found > 0 && [llength $outside] == 0}] \
+      [format "%d registers of cam3's slice in C2 within %.1f um above the south strip; outside: %s" $found $slice_band [lrange $outside 0 1]]
 
   }
 

@@ -116,9 +116,10 @@ set edges [dict map {camera inst} $partitions {
 }]
 lassign [dict get $edges 0] - south_low c1_low h_low
 lassign [dict get $edges 3] c1_high h_high c2_low
+set slice_top [expr {$south_low + $slice_band}]
 foreach region [list \
   [list $c1_low $south_low $c1_high $die_height] \
-  [list $c2_low $south_low $column_x $die_height] \
+  [list $c2_low $slice_top $column_x $die_height] \
   [list 0 $h_low $column_x $h_high] \
   [list $column_x [expr {$die_height / 2}] $die_width $die_height]] {
   create_blockage -soft -region $region
@@ -151,6 +152,25 @@ if {[dict size $shapes]} {
 }
 
 source $flow_dir/scan_swap.tcl
+
+# cam3's slice in C2 right above the south strip, clear of the strip under the south-east partition that
+# cam2's stream crosses, where global routing overflowed with the slice placed freely
+# The scan swap makes new instances of the flops, so the group is filled after it.
+set region [odb::dbRegion_create $block slice_c2]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [dbu $c2_low] [dbu $south_low] [dbu $column_x] [dbu $slice_top]
+set group [odb::dbGroup_create $region slice_c2]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp $slice_c2_pattern [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members == 0} {
+  error "floorplan: no instance matches $slice_c2_pattern"
+}
+puts "floorplan: $members registers of cam3's slice in C2"
 
 report_utilization $build/reports/2_floorplan_utilization.txt
 save_stage 2_floorplan

@@ -18,6 +18,9 @@ set frozen_die {509.76 382.32}
 set south_foot 5.4
 # die pins that C2 must open beside
 set c2_pins {cam3_*}
+# cam3's stream slice by instance name, kept in C2 in a band this high right above the south strip
+set slice_c2_pattern {^g_stream\\?\[3\\?\]\.g_slice\.}
+set slice_band 40.0
 # band along the south edge and the mouth of H without rows, clear of the pins
 set pin_edge_margin 1.08
 set sram_master fakeram7_2048x39
