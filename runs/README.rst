@@ -324,6 +324,18 @@ SRAMs and, for the top, without the partitions.
      - not run
      - 40,678, 45,625
      - 179.7 x 182.5, 509.8 x 382.3
+   * - speed grade, first route (``runs/grade_1200_route.rst``)
+     - ``c1e9f84`` layout
+     - ``trk_cam_1200``, ``seoul_trk_1200``
+     - GDS; partition sign-off FAIL on electrical (``scan_out[3]``) and record,
+       26 checks passed; the top's slack and electrical only, both PASS
+     - +19.6, +3.2 (sign-off); the top -47.1 on the router's extraction
+     - 0, 0 (sign-off)
+     - +6.3 and +7.8 ps at FF (sign-off)
+     - 0
+     - 0 (router)
+     - 45,328, 66,128 placed
+     - 179.7 x 182.5, 509.8 x 382.3
 
 Records
 -------
@@ -368,6 +380,8 @@ Records
 - ``grade_1200_first.rst``: the 1.2 GHz speed grade's first synthesis,
   placement and clock trees with release 1.1's RTL, and the causes of the
   top's miss.
+- ``grade_1200_route.rst``: the speed grade's first route of both levels, the
+  partition's sign-off and the top's sign-off timing.
 - ``grade_1200_place.rst``: the speed grade's placement and clock trees with
   its stream slices and restructured arithmetic, the trials not taken, and
   the worst paths of both levels.

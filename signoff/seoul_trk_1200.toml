@@ -1,4 +1,4 @@
-include = ["signoff/seoul_trk_1200.limits.toml"]
+include = ["signoff/seoul_trk_1200.limits.toml", "signoff/seoul_trk_1200_bumps.toml"]
 design = "build/grade_1200/seoul_trk_1200.json"
 # the top is timed, simulated and traced with its four partitions, so every tool gets twice its time-out
 patience = 2
