@@ -525,10 +525,10 @@ ports are these:
 
    * - Port
      - Speed grade
-   * - ``cam1_*``, ``cam3_*``
+   * - ``cam0_*`` to ``cam3_*``
      - a beat reaches the partition one cycle later, through a two-entry
        register slice; after a frame's last beat ``camN_ready`` falls two
-       cycles later than on ``cam0`` and ``cam2``, so up to three beats of
+       cycles later than in release 1.1, so up to three beats of
        the next frame are taken and held, in order, until the partition loads
        that frame; during BIST the pins stay closed and the held beats go to
        the partition when BIST ends, where it discards through the next

@@ -1038,6 +1038,12 @@ Changes against release 1.1
      - after the top's clock tree these streams missed by up to 68 ps, since
        they arrive 420 ps after the top's register clock and climb their
        channel for about 160 ps into a partition clocked ahead of the top
+   * - register slices on the ``cam0`` and ``cam2`` streams as well
+     - ``seoul_trk``
+     - their ready left a partition register (391 ps from the partition's
+       clock pin to its port) with no top register before the pin, and the
+       first routed top missed by 47.1 ps (``cam0_ready``) and 23.2 ps
+       (``cam2_ready``) on the router's extraction
    * - one mask register for each camera stream, beside its pins
      - ``seoul_trk``
      - the single mask register drove ``cam0_ready`` from about 295 um away
@@ -1125,8 +1131,8 @@ ports:
 * The pin's ready is the slice's ready masked by a register that closes while
   the core enters reset, during BIST, and one cycle after the partition's own
   ready falls. A partition holding a frame therefore holds the pin, as before.
-  After a frame's last beat, ``camN_ready`` of a sliced camera falls two cycles
-  later than that of an unsliced one, so up to three beats of the next frame
+  After a frame's last beat, ``camN_ready`` falls two cycles later than in
+  release 1.1, so up to three beats of the next frame
   can be taken (one in the partition's port registers, two in the slice). They
   wait there, in order, and the partition takes them when it loads its next
   frame.
@@ -1157,9 +1163,10 @@ H 11.83 um, all within the 12 um limit, and the column narrows only to
 west partition and otherwise in C1 (179.71 to 189.02 um). A partition that
 place_macro rounds east past its spot is placed a track further west.
 
-The stream of each sliced camera climbs its channel on M5 and M7 to H and
-then runs west to the partition's stream pins, as in release 1.2. ``cam1``'s
-slice is placed freely and lands in the south strip under the west partition
+The streams of ``cam1`` and ``cam3`` climb their channels on M5 and M7 to H
+and then run west to the partitions' stream pins, as in release 1.2. The
+slices of ``cam0`` and ``cam2`` are placed freely and land in the south strip
+under their partitions, beside the pins. ``cam1``'s slice is placed freely and lands in the south strip under the west partition
 beside its pins. ``cam3``'s slice is held in C2 in a 40 um band right above
 the strip, because placed freely it spread through the strip under the
 south-east partition, where ``cam2``'s stream drops to its partition, and
@@ -1191,7 +1198,7 @@ The planned sizes, as corrected at release 1.0's RTL freeze, are 39,000
 cells for the partition and 41,000 for the top's own logic. Sign-off's ceiling
 for the speed grade is twice that, and the project's own check keeps 1.5
 times (58,500 and 61,500). Synthesized at 833 ps, the partition has 40,678
-cells (release 1.0: 38,911) and the top 45,625 (release 1.1: 41,732), of
-which about 1,000 are the two slices and about 1,700 the restructured
+cells (release 1.0: 38,911) and the top 46,646 (release 1.1: 41,732), of
+which about 2,000 are the four slices and about 1,700 the restructured
 arithmetic. The redundant core-domain copy of the configuration stays, since
 both levels are far inside their ceilings.

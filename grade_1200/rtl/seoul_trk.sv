@@ -536,8 +536,10 @@ module seoul_trk (
   assign cam2_ready = pin_ready[2];
   assign cam3_ready = pin_ready[3];
 
-  // register slices at the foot of the streams that climb a channel
-  localparam logic [3:0] SLICED = 4'b1010;
+  // register slices at the foot of every stream: cam1 and cam3 climb a channel, and cam0's and cam2's ready
+  // left a partition register with no top register between it and the pin, which missed by up to 47 ps on the
+  // router's extraction of the first routed top
+  localparam logic [3:0] SLICED = 4'b1111;
 
   for (genvar camera = 0; camera < 4; camera++) begin : g_stream
     if (SLICED[camera]) begin : g_slice
