@@ -10,9 +10,9 @@ GRADE_PERIOD_NS := 0.833
 GRADE_LEVELS := trk_cam seoul_trk
 GRADE_DESIGNS := $(foreach level,$(GRADE_LEVELS),$(GRADE_BUILD)/$(level)_1200.json)
 
-# the top is synthesized and laid out against the grade's own partition views, from the partition's clock-tree
-# stage until the partition is routed
-GRADE_VIEW_FROM ?= 4_cts
+# the top is synthesized and laid out against the grade's own partition views, from the routed partition;
+# CI's early checks take them from the partition's clock-tree stage (GRADE_VIEW_FROM=4_cts), which saves its route
+GRADE_VIEW_FROM ?= 6_final
 GRADE_PARTITION_LIB ?= $(GRADE_BUILD)/trk_cam/views/trk_cam_slow.lib
 
 .PHONY: grade-designs grade-synth grade-sim grade-check-targets grade-units grade-ci-function grade-ci-early

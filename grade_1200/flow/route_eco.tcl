@@ -42,6 +42,31 @@ foreach port [get_ports -filter "direction == output"] {
     puts $report [format "%s: %s removed, hold slack %.1f ps, its delay %.1f ps" [get_full_name $port] $name $slack $delay]
   }
 }
+
+# Hold buffers behind a die input are trimmed, first after the port, on the same terms. The speed grade's
+# slices clock their entries from late leaves beside the partitions, where repair at the tree put up to eight
+# hold buffers (226 ps at SS) ahead of a stream input that the routed layout needed far fewer of, and setup
+# at SS then missed by 22 ps.
+foreach port [get_ports -filter "direction == input"] {
+  while 1 {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+    if {[llength $loads] != 1} break
+    set inst [get_cells -of_objects $loads]
+    if {![regexp {^hold\d+$} [get_full_name $inst]]} break
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    set delay [expr {[min_arrival $output] - [min_arrival $loads]}]
+    set slack [get_property $output slack_min]
+    if {$slack - $delay < $hold_margin + $eco_hold_guard} break
+    lappend touched [get_full_name [get_nets -of_objects $loads]] [get_full_name [get_nets -of_objects $output]]
+    set name [get_full_name $inst]
+    remove_buffers [list $name]
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+      error "route eco: $name was not removed"
+    }
+    lappend trimmed $name
+    puts $report [format "%s: %s removed, hold slack %.1f ps, its delay %.1f ps" [get_full_name $port] $name $slack $delay]
+  }
+}
 puts $report "trimmed [llength $trimmed] hold buffers"
 close $report
 puts [exec cat $reports/5_3_eco.txt]

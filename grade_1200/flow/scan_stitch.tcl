@@ -76,11 +76,19 @@ dict for {clock chains} $scan_chains {
       }
     }
 
-    # the scan output was tied low until now
+    # the scan output was tied low until now, so buffer_ports left it without a buffer: the chain's last
+    # flop drives the port through one of its own, placed on the flop, as every other port has
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set tied [$bterm getNet]
     $bterm disconnect
-    $bterm connect $previous
+    set last_flop [lindex $members end]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_net$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $bterm connect $port_net
+    $buffer setLocation {*}[$last_flop getLocation]
+    $buffer setPlacementStatus PLACED
     if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] <= 1} {
       foreach driver [$tied getITerms] {
         set tie [$driver getInst]
@@ -94,4 +102,6 @@ dict for {clock chains} $scan_chains {
   }
 }
 close $report
+# supplies of the scan output buffers
+global_connect
 puts [exec cat $build/reports/scan_chains.txt]

@@ -48,6 +48,8 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_chains {core_clk {16 17} ring_clk {18}}
 set sync_first_stage {\.meta(_reg)?(\[[0-9]+\])?(_reg)?(\$.*)?$}
 set scan_strip 10.0
+# buffer between each chain's last flop and its scan_out port
+set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # power grid
 set rail_width 0.018
