@@ -77,19 +77,58 @@ $(GRADE_BUILD)/$(1)/5_2_route.sig: $(GRADE)/flow/route_detail.tcl $(GRADE_SDC_$(
 $(GRADE_BUILD)/$(1)/5_2_route.odb: $(GRADE_BUILD)/$(1)/5_2_route.sig
 	$$(call grade_stage,$(1),5_2_route,$(GRADE)/flow/route_detail.tcl)
 
-# Vt recovery by setup slack, one corner a session
-$(GRADE_BUILD)/$(1)/5_4_vt.sig: $(GRADE)/flow/vt_recover.tcl $(GRADE_SDC_$(1)) $(GRADE_BUILD)/$(1)/$(or $(3),5_2_route).odb $(GRADE_SETTINGS_$(1)) FORCE
+# Vt recovery on the router's extraction, each endpoint held to its own floor, one corner and one mode a session
+GRADE_VT_FROM_$(1) := $(GRADE_BUILD)/$(1)/$(or $(3),5_2_route).odb
+GRADE_VT_INPUTS_$(1) := $(GRADE)/flow/vt_recover.tcl $(GRADE_SETTINGS_$(1)) $(GRADE_SDC_$(1)) $(GRADE)/constraints/$(1)_shift.sdc \
+	$(GRADE_BUILD)/$(1)/vt/parasitics.spef
+
+$(GRADE_BUILD)/$(1)/vt/parasitics.sig: $(GRADE)/flow/vt_recover.tcl $$(GRADE_VT_FROM_$(1)) $(GRADE_SETTINGS_$(1)) FORCE
+	$$(stamp)
+$(GRADE_BUILD)/$(1)/vt/parasitics.spef: $(GRADE_BUILD)/$(1)/vt/parasitics.sig
+	$$(call grade_vt_session,$(1),extract,VT_STEP=extract VT_FROM=$$(GRADE_VT_FROM_$(1)) VT_SPEF=$$@)
+
+# each endpoint's slack before any swap: setup at SS in func, hold at FF in func and shift
+$(GRADE_BUILD)/$(1)/vt/start.sig: $$(GRADE_VT_INPUTS_$(1)) $$(GRADE_VT_FROM_$(1)) FORCE
+	$$(stamp)
+$(GRADE_BUILD)/$(1)/vt/start_setup_func.txt: $(GRADE_BUILD)/$(1)/vt/start.sig
+	$$(call grade_vt_measure,$(1),start_setup_func,$$(GRADE_VT_FROM_$(1)),SS,func,$$@)
+$(GRADE_BUILD)/$(1)/vt/start_hold_%.txt: $(GRADE_BUILD)/$(1)/vt/start.sig
+	$$(call grade_vt_measure,$(1),start_hold_$$*,$$(GRADE_VT_FROM_$(1)),FF,$$*,$$@)
+
+# the swaps by setup slack at SS, then hold at FF in func and in shift
+$(GRADE_BUILD)/$(1)/vt/1_setup.sig: $$(GRADE_VT_INPUTS_$(1)) $$(GRADE_VT_FROM_$(1)) $(GRADE_BUILD)/$(1)/vt/start_setup_func.txt FORCE
+	$$(stamp)
+$(GRADE_BUILD)/$(1)/vt/1_setup.odb: $(GRADE_BUILD)/$(1)/vt/1_setup.sig
+	$$(call grade_vt_session,$(1),setup,VT_STEP=setup VT_FROM=$$(GRADE_VT_FROM_$(1)) VT_CORNER=SS \
+	  VT_SPEF=$(GRADE_BUILD)/$(1)/vt/parasitics.spef VT_START=$(GRADE_BUILD)/$(1)/vt/start_setup_func.txt \
+	  VT_SWAPS_OUT=$(GRADE_BUILD)/$(1)/vt/swaps_setup.tsv VT_TO=$$@)
+
+$(GRADE_BUILD)/$(1)/vt/2_hold_func.sig: $$(GRADE_VT_INPUTS_$(1)) $(GRADE_BUILD)/$(1)/vt/1_setup.odb $(GRADE_BUILD)/$(1)/vt/start_hold_func.txt FORCE
+	$$(stamp)
+$(GRADE_BUILD)/$(1)/vt/2_hold_func.odb: $(GRADE_BUILD)/$(1)/vt/2_hold_func.sig
+	$$(call grade_vt_session,$(1),hold_func,VT_STEP=hold VT_MODE=func VT_FROM=$(GRADE_BUILD)/$(1)/vt/1_setup.odb VT_CORNER=FF \
+	  VT_SPEF=$(GRADE_BUILD)/$(1)/vt/parasitics.spef VT_START=$(GRADE_BUILD)/$(1)/vt/start_hold_func.txt \
+	  VT_SWAPS=$(GRADE_BUILD)/$(1)/vt/swaps_setup.tsv VT_SWAPS_OUT=$(GRADE_BUILD)/$(1)/vt/swaps_func.tsv VT_TO=$$@)
+
+$(GRADE_BUILD)/$(1)/5_4_vt.sig: $$(GRADE_VT_INPUTS_$(1)) $(GRADE_BUILD)/$(1)/vt/2_hold_func.odb $(GRADE_BUILD)/$(1)/vt/start_hold_shift.txt FORCE
 	$$(stamp)
 $(GRADE_BUILD)/$(1)/5_4_vt.odb: $(GRADE_BUILD)/$(1)/5_4_vt.sig
-	$$(call grade_stage,$(1),5_4_vt_before,$(GRADE)/flow/vt_recover.tcl,VT_STEP=before VT_FROM=$(or $(3),5_2_route))
-	$$(call grade_stage,$(1),5_4_vt_setup,$(GRADE)/flow/vt_recover.tcl,VT_STEP=setup VT_FROM=$(or $(3),5_2_route))
-	$$(call grade_stage,$(1),5_4_vt_hold,$(GRADE)/flow/vt_recover.tcl,VT_STEP=hold)
+	$$(call grade_vt_session,$(1),hold_shift,VT_STEP=hold VT_MODE=shift VT_FROM=$(GRADE_BUILD)/$(1)/vt/2_hold_func.odb VT_CORNER=FF \
+	  SDC=$(GRADE)/constraints/$(1)_shift.sdc VT_SPEF=$(GRADE_BUILD)/$(1)/vt/parasitics.spef \
+	  VT_START=$(GRADE_BUILD)/$(1)/vt/start_hold_shift.txt VT_SWAPS=$(GRADE_BUILD)/$(1)/vt/swaps_func.tsv \
+	  VT_SWAPS_OUT=$(GRADE_BUILD)/$(1)/vt/swaps.tsv VT_TO=$$@)
 
 $(GRADE_BUILD)/$(1)/6_final.sig: $(GRADE)/flow/final.tcl $(GRADE_SDC_$(1)) $(GRADE_BUILD)/$(1)/5_4_vt.odb $(GRADE_SETTINGS_$(1)) FORCE
 	$$(stamp)
 $(GRADE_BUILD)/$(1)/6_final.odb: $(GRADE_BUILD)/$(1)/6_final.sig
 	$$(call grade_stage,$(1),6_final,$(GRADE)/flow/final.tcl,FINAL_FROM=5_4_vt)
 endef
+
+# $(call grade_vt_session,LEVEL,STEP,ENVIRONMENT)
+grade_vt_session = $(call grade_stage,$(1),5_4_vt_$(2),$(GRADE)/flow/vt_recover.tcl,$(3))
+# $(call grade_vt_measure,LEVEL,STEP,DATABASE,CORNER,MODE,OUT)
+grade_vt_measure = $(call grade_vt_session,$(1),$(2),VT_STEP=measure VT_FROM=$(3) VT_CORNER=$(4) \
+	SDC=$(GRADE)/constraints/$(1)_$(5).sdc VT_SPEF=$(GRADE_BUILD)/$(1)/vt/parasitics.spef VT_OUT=$(6))
 
 # GDS: the routed DEF streamed by the open layout tool, with the kit's cells and the partitions' own GDS
 # $(call grade_stream,LEVEL,BLOCK_LEFS,BLOCK_GDS)

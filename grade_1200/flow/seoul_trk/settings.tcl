@@ -115,20 +115,32 @@ set setup_margin 10
 set hold_margin 15
 # hold kept above the margin at the die outputs when the ECO trims their hold buffers, in ps
 set eco_hold_guard 15
+# behind the die inputs the ECO trims only where setup at SS is under the target, and keeps a smaller guard,
+# because the top's sign-off times the inputs against the same reference register as the router does
+set eco_input_setup_target 10
+set eco_input_hold_guard 5
+# paths under the setup target at SS lose hold buffers while hold through each stays above the floor, in ps
+set eco_trim_paths 200
+set eco_trim_setup_target 5
+set eco_trim_hold_floor 45
 
 # routing
 # seconds after which a detailed route that has not closed is stopped
 set route_time_limit 2400
 
 # Vt recovery
-# Cells move to a higher Vt only where every path through them keeps this setup slack at SS, in ps. Flat
-# timing read the top's own paths up to 23 ps worse than the top alone, since the partitions' registers are
-# clocked 36 ps ahead of the top's, and the router's extracted slack read 3 ps over sign-off's.
+# setup at SS in func: an endpoint keeps min(margin, its starting slack) less the tolerance, in ps
 set vt_setup_margin 40
-# Where the level starts under the margin, its worst slack may give this much, in ps, since a swapped cell's
-# input capacitance also moves its driver on paths that do not pass through it.
 set vt_setup_tolerance 0.5
 # spare slack beyond the margin that each batch asks of a cell, in ps, largest first
 set vt_slack_steps {200 120 80 50 30 15 5}
-# endpoints whose hold slack at FF is kept from before the swaps, in ps
-set vt_hold_watch 40
+# hold at FF in func and shift, by the same rule
+set vt_hold_margin 15
+set vt_hold_tolerance 0.5
+# endpoints under this slack are written down with their starting slack, in ps, and the rest get the full margin
+set vt_watch 200
+# not candidates: the synchronizers' flops, since a slower first stage resolves more slowly at SS
+set vt_keep_registers {^(u_config\.u_sync|u_status_sync\.u_levels|u_core_reset|u_ring_reset)\.}
+set vt_keep_masters {ICG* TAPCELL* FILLER* DECAP*}
+# flavours in order of rising threshold
+set vt_flavours {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R}

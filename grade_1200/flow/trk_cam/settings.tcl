@@ -73,14 +73,20 @@ set hold_margin 15
 set route_time_limit 2400
 
 # Vt recovery
-# Cells move to a higher Vt only where every path through them keeps this setup slack at SS, in ps. The
-# router's extracted slack read within 6 ps of sign-off's here, and flat timing reads paths inside a partition
-# 4 to 6 ps worse than the partition alone.
+# setup at SS in func: an endpoint keeps min(margin, its starting slack) less the tolerance, in ps
+# The partition keeps 20 ps, as release 1.0's partition did, against the top's 40, because the router's
+# extraction read within 6 ps of sign-off's here and flat timing reads its paths only 4 to 6 ps worse.
 set vt_setup_margin 20
-# Where the level starts under the margin, its worst slack may give this much, in ps, since a swapped cell's
-# input capacitance also moves its driver on paths that do not pass through it.
 set vt_setup_tolerance 0.5
 # spare slack beyond the margin that each batch asks of a cell, in ps, largest first
 set vt_slack_steps {200 120 80 50 30 15 5}
-# endpoints whose hold slack at FF is kept from before the swaps, in ps
-set vt_hold_watch 40
+# hold at FF in func and shift, by the same rule
+set vt_hold_margin 15
+set vt_hold_tolerance 0.5
+# endpoints under this slack are written down with their starting slack, in ps, and the rest get the full margin
+set vt_watch 200
+# not candidates: the status synchronizer's flops, since a slower first stage resolves more slowly at SS
+set vt_keep_registers {^u_registers\.u_status_sync\.}
+set vt_keep_masters {ICG* TAPCELL* FILLER* DECAP*}
+# flavours in order of rising threshold
+set vt_flavours {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R}
