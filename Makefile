@@ -165,3 +165,5 @@ include eco/vt.mk
 include scripts/glitch.mk
 include eco/release_1_2.mk
 include grade_1200/grade.mk
+include grade_1200/vt.mk
+include grade_1200/checks.mk
