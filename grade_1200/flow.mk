@@ -305,3 +305,6 @@ grade-check-gates-bad: $(GRADE_BUILD)/trk_cam/reports/3_gates.txt
 	fi
 	@grep -q '^FAIL constraints:' $(GRADE_GATES_BAD)/unmatched_port.txt || { echo "gates missed unmatched_port"; exit 1; }
 	@echo "gates: 'constraints' failed on unmatched_port, as it must"
+
+# make signoff builds the speed grade as well
+signoff: $(GRADE_DESIGNS) $(GRADE_BUILD)/trk_cam/6_final.gds $(GRADE_BUILD)/seoul_trk/6_final.gds $(GRADE_PARTITION_VIEWS)

@@ -74,3 +74,22 @@ trk_cam,setup_slack_ns,0.023845
 trk_cam,synth_cells,38903
 trk_cam,timed_endpoints,29246
 trk_cam,wire_length_um,320483
+trk_cam_1200,bench_iteration_cycles,634
+trk_cam_1200,bench_lane_rate,0.9552
+trk_cam_1200,bench_power_from_ns,28836.7
+trk_cam_1200,bench_power_to_ns,29128.2
+trk_cam_1200,bench_rotation_departure,23934
+trk_cam_1200,bench_update_cycles,53
+trk_cam_1200,cell_area_um2,6730.38
+trk_cam_1200,core_area_um2,16730.7
+trk_cam_1200,die_area_um2,32801
+trk_cam_1200,excepted_endpoints,376
+trk_cam_1200,exceptions,8
+trk_cam_1200,hold_slack_ns,0.006044
+trk_cam_1200,max_delays_ns,10.833
+trk_cam_1200,period_ns,0.833
+trk_cam_1200,power_mw,70.7387
+trk_cam_1200,setup_slack_ns,0.017806
+trk_cam_1200,synth_cells,40670
+trk_cam_1200,timed_endpoints,29246
+trk_cam_1200,wire_length_um,325484
