@@ -39,6 +39,8 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "trk_cam"
 lef = "build/grade_1200/trk_cam/views/trk_cam.lef"
 gds = "build/grade_1200/trk_cam/6_final.gds"
+# the partition's own run is the speed grade's, not release 1.2's under the macro's name
+report = "build/signoff/trk_cam_1200/report.json"
 lib = { slow = "build/grade_1200/trk_cam/views/trk_cam_slow.lib", typical = "build/grade_1200/trk_cam/views/trk_cam_typical.lib", fast = "build/grade_1200/trk_cam/views/trk_cam_fast.lib" }
 
 [[timing.port]]
