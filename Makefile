@@ -167,3 +167,4 @@ include eco/release_1_2.mk
 include grade_1200/grade.mk
 include grade_1200/vt.mk
 include grade_1200/checks.mk
+include grade_1200/glitch.mk
