@@ -269,7 +269,8 @@ that review numbers them.
      - Sign-off ``size`` and ``make grade-check-targets`` at the first
        synthesis (``runs/grade_1200_first.rst``: 40,355 and 42,905 cells)
        and after the changes (``runs/grade_1200_place.rst``: 40,678 and
-       45,625, slices about 1,000); the copy stays.
+       45,625, slices about 1,000); at the freeze 40,678 and 46,629 with
+       four slices (``runs/grade_1200_signoff.rst``); the copy stays.
    * - S2
      - Edge slices change what the bench sees: a two-entry pose slice empties
        the pose register early, a camera slice reset with the top raises
@@ -283,8 +284,10 @@ that review numbers them.
      - Release 1.1's bench at 0.833 ns, every run (``reset_core``,
        ``reset_both``, ``pose_stall`` among them), and the slice's unit bench
        (``make grade-units``: back-pressure on either side, throughput,
-       resets with 0, 1 and 2 beats held). Only ``cam1`` and ``cam3`` have
-       slices; the record and pose ports keep 31 and 127 ps at 833 ps.
+       resets with 0, 1 and 2 beats held). All four camera streams have
+       slices, ``cam0`` and ``cam2`` since their unsliced readies missed on
+       the first routed top; the record and pose ports have none
+       (``runs/grade_1200_signoff.rst``).
    * - S3
      - The four cameras' 30-cycle stagger is compute, not downlink, and the
        iteration has 6 cycles of room (634 of 640), so one product stage
@@ -305,8 +308,10 @@ that review numbers them.
        needs non-negative setup at SS after the clock tree with propagated
        clocks at both levels, and flat timing read at the first route.
      - Placed +7.0 and +10.8 ps, after the trees +27.3 and +14.1 ps
-       (``runs/grade_1200_place.rst``). Flat timing at the first route is
-       not run yet.
+       (``runs/grade_1200_place.rst``); at the freeze after the trees +14.7
+       and +14.1 ps, flat timing at the routed top +11.9 ps at SS and
+       +0.58 ps hold at FF (``make grade-flat-timing``,
+       ``runs/grade_1200_signoff.rst``).
    * - S5
      - Release 1.2's top drops 1.746% of 1.9% at sign-off's power and 1.82%
        with glitches, about 2.06% scaled to 833 ps.
@@ -314,6 +319,6 @@ that review numbers them.
      - The top's grid is sized to at most about 1.8% at sign-off's power, and
        the glitch power and IR runs are repeated on the speed grade.
      - M8 and M9 straps at 6 um instead of 10 um, on the flow's placed
-       estimate (``runs/grade_1200_first.rst``). Sign-off ``ir`` of
-       ``seoul_trk_1200``, the stacked IR check and the glitch IR run are not
-       run yet.
+       estimate (``runs/grade_1200_first.rst``); sign-off ``ir`` of
+       ``seoul_trk_1200`` 1.16% (VDD) and 1.31% (VSS) at sign-off's power with the partitions, 1.678% and 1.892% stacked at 1.25 times and ``make grade-ir-stacked``
+       (``runs/grade_1200_signoff.rst``). The glitch runs are done on the partition (arrays 16.8% glitch share, drop with glitches 0.225% and 0.253% at 1.25 times); the top's glitch tables and IR are not run.

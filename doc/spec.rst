@@ -1202,3 +1202,14 @@ cells (release 1.0: 38,911) and the top 46,646 (release 1.1: 41,732), of
 which about 2,000 are the four slices and about 1,700 the restructured
 arithmetic. The redundant core-domain copy of the configuration stays, since
 both levels are far inside their ceilings.
+
+RTL freeze
+~~~~~~~~~~
+
+The speed grade's RTL is frozen at commit ``e7df680``, whose layout reads
++14.7 ps (partition) and +14.1 ps (top) of setup at SS after the clock trees
+with propagated clocks. Synthesized at 833 ps, the partition has 40,678 cells
+and the top 46,629 of its own (against the routed partition's views). The
+partition's outline is 179.712 x 182.52 um, from 53% of its synthesized area.
+A later change to the speed grade's RTL needs a reason from a report, a
+review or a failing test.

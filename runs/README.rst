@@ -336,6 +336,17 @@ SRAMs and, for the top, without the partitions.
      - 0 (router)
      - 45,328, 66,128 placed
      - 179.7 x 182.5, 509.8 x 382.3
+   * - speed grade, first full pass (``runs/grade_1200_signoff.rst``)
+     - ``d77dc2f`` layout, ``4a327cd`` configuration
+     - ``trk_cam_1200``, ``seoul_trk_1200``
+     - GDS; SIGNOFF PASS at both levels (27 and 30 checks), own checks pass
+     - +17.8, +3.0 (sign-off)
+     - 0, 0 (sign-off)
+     - +6.0 and +13.3 ps at FF (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 45,242, 63,519 routed
+     - 179.7 x 182.5, 509.8 x 382.3
 
 Records
 -------
@@ -385,6 +396,9 @@ Records
 - ``grade_1200_place.rst``: the speed grade's placement and clock trees with
   its stream slices and restructured arithmetic, the trials not taken, and
   the worst paths of both levels.
+- ``grade_1200_signoff.rst``: the speed grade's first full pass, the sign-off
+  of both levels, its own checks, Vt stage, clocks, leakage and glitch power,
+  and its RTL freeze.
 
 Pictures
 --------
@@ -400,4 +414,6 @@ attempt with the cells that it added to the released placement
 (``make eco-picture``). ``seoul_trk_vt.png`` shows release 1.2's routed top
 with its swapped cells marked (``make vt-picture``). ``grade_1200_trk_cam_place.png`` and
 ``grade_1200_seoul_trk_place.png`` show the speed grade's placed levels at
-``e1acc22`` (``make grade-pictures``).
+``e1acc22`` (``make grade-pictures``), and ``grade_1200_trk_cam_route.png`` and
+``grade_1200_seoul_trk_route.png`` its routed levels at ``d77dc2f`` with their
+signal wires (``make grade-pictures-routed``).

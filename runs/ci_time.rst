@@ -102,8 +102,26 @@ below are ``.ci/run`` in a fresh clone with an empty HOME.
      - 1,211
      - 1,108
      - 1,211 s (20 min 11 s), 28 passed
+   * - ``5fa4845``, beside a sign-off run of the top at ten cores
+     - 375 (90, 58, 21, 1, 235)
+     - 1,468
+     - 1,313
+     - 1,468 s (24 min 28 s), 28 passed
+   * - ``f652c9f``, beside a sign-off run of the top at ten cores
+     - 412 (76, 50, 32, 1, 253)
+     - 1,594
+     - 1,393
+     - 1,594 s (26 min 34 s), 28 passed
 
 The speed grade's steps make the patched copy of release 1.1's sources in
 their first minute, about 15 minutes before the ECO step needs it, so the
 two never make it at once. For the first five minutes the run asks for
 about 16 threads of the machine's 15 cores.
+
+The last two runs shared the machine with a sign-off run of the top, so
+their times are longer than CI's own. The step that failed once on the
+machine that runs CI, with Yosys's read_slang stopping on
+``malloc(): unaligned tcache chunk detected`` inside sign-off's mutants
+check of the top, did not recur in these runs or in 48 runs of the same
+read here; a step whose log shows such a crash now runs once more, and the
+summary names it (``scripts/steps.sh``).

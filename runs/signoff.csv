@@ -17,6 +17,25 @@ seoul_trk,setup_slack_ns,0.022489
 seoul_trk,synth_cells,40332
 seoul_trk,timed_endpoints,45200
 seoul_trk,wire_length_um,597608
+seoul_trk_1200,bench_iteration_cycles,634
+seoul_trk_1200,bench_lane_rate,0.9552
+seoul_trk_1200,bench_power_from_ns,28836.7
+seoul_trk_1200,bench_power_to_ns,29128.2
+seoul_trk_1200,bench_rotation_departure,23934
+seoul_trk_1200,bench_update_cycles,53
+seoul_trk_1200,cell_area_um2,10181.5
+seoul_trk_1200,core_area_um2,194341
+seoul_trk_1200,die_area_um2,194891
+seoul_trk_1200,excepted_endpoints,5400
+seoul_trk_1200,exceptions,16
+seoul_trk_1200,hold_slack_ns,0.013332
+seoul_trk_1200,max_delays_ns,10.833
+seoul_trk_1200,period_ns,0.833
+seoul_trk_1200,power_mw,300.251
+seoul_trk_1200,setup_slack_ns,0.002986
+seoul_trk_1200,synth_cells,46623
+seoul_trk_1200,timed_endpoints,56706
+seoul_trk_1200,wire_length_um,682277
 seoul_trk_eco,bench_iteration_cycles,634
 seoul_trk_eco,bench_lane_rate,0.9552
 seoul_trk_eco,bench_power_from_ns,31252.7

@@ -1,0 +1,214 @@
+Speed grade: first full pass and sign-off of both levels at 0.833 ns
+===================================================================
+
+Both levels were laid out again from synthesis to GDS with the changes
+below, signed off with every check, and read by the project's own checks.
+The layout is that of commit ``d77dc2f`` (built with ``make
+build/grade_1200/seoul_trk/6_final.gds grade-views``); the sign-off runs are
+``signoff run signoff/trk_cam_1200.toml -j 4 --record`` (folder
+``build/signoff/trk_cam_1200``) and ``signoff run
+signoff/seoul_trk_1200.toml -j 8 --record`` (``build/signoff/seoul_trk_1200``),
+both on that layout.
+
+Changes since the first route
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cause (report)
+     - Effect
+   * - slices on the ``cam0`` and ``cam2`` streams too (RTL, ``e7df680``)
+     - ``cam0_ready`` -47.1 ps and ``cam2_ready`` -23.2 ps on the router's
+       extraction (``runs/grade_1200_route.rst``)
+     - every ready leaves a top register beside its pins; the readies keep
+       74 to 130 ps in flat timing; iteration, lane rate and update
+       unchanged
+   * - a buffer between each scan chain's last flop and its ``scan_out`` port
+     - sign-off ``electrical`` of ``trk_cam_1200``: ``scan_out[3]`` with no
+       buffer
+     - ``electrical`` passes at both levels
+   * - the top's ECO trims hold buffers behind die inputs, and on paths
+       under a 5 ps setup target, while hold at FF keeps 45 ps through each
+     - repair at the tree left up to eight hold buffers (226 ps at SS) on the
+       new slices' stream inputs, which then missed setup by up to 22 ps
+       (sign-off ``slack``: -13.2 ps at ``cam2_data[58]`` on the layout before)
+     - 116 buffers trimmed; sign-off setup passes. The 45 ps floor keeps flat
+       hold at FF positive (+4.0 ps at ``cam3_valid``), since flat timing
+       reads these inputs about 38 ps nearer a hold miss
+   * - the Vt stage holds each endpoint to its own floor, setup at SS then hold
+       at FF in func and shift, one corner and one mode a session
+     - the stage held one floor for the whole level
+     - partition 8,960 swaps, top 9,017; no endpoint under its floor
+       (``make grade-vt-floors``)
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (router's estimate)
+     - ``trk_cam``
+     - ``seoul_trk``
+   * - placed, ideal clocks
+     - +9.4 ps
+     - +24.3 ps
+   * - after the trees, propagated clocks, repaired
+     - +14.7 ps (hold FF +15.0)
+     - +14.1 ps (hold FF +14.9)
+   * - global route, repaired
+     - +17.3 ps, no overflow
+     - -7.6 ps, no overflow
+   * - routed and extracted (two corners in one session)
+     - +19.5 ps, hold FF +2.6 ps
+     - -0.3 ps, hold FF +13.7 ps
+   * - cells, router DRC
+     - 45,242, 0
+     - 63,519, 0
+   * - SLVT, LVT, RVT by count after Vt
+     - 0%, 13.4%, 86.6%
+     - 0.9%, 11.1%, 88.0%
+
+The top's two-corner session reads about 3 ps worse than one corner a
+session, as sign-off reads it. Routed pictures: ``runs/grade_1200_trk_cam_route.png``
+and ``runs/grade_1200_seoul_trk_route.png``.
+
+Sign-off
+--------
+
+``trk_cam_1200`` signs off (1,996 s at four cores):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 333 s
+   PASS  ir           2 of 2 items passed, 1362 s
+   PASS  mutants      2 of 2 items passed, 1901 s
+   SIGNOFF PASS trk_cam_1200: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +17.8 ps at SS (``u_row_bank1.u_ram/rd_out[84]`` into the warp), hold
++6.0 ps at FF, power 70.74 mW at TT, IR 0.180% (VDD) and 0.202% (VSS) against
+0.5%, coverage 100% of lines and 99.6% of branches, mutants 28 of 30 and 18 of
+20, 40,670 synthesized cells.
+
+``seoul_trk_1200`` was run twice on the same layout. The first run
+(``build/signoff/seoul_trk_1200``, 6,591 s at eight cores) passed 29 checks
+and failed only ``levels``:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail trk_cam: no run of its own has judged this GDS; see 'signoff help levels'
+
+Sign-off looked for the partition's run under the macro's name, that is
+release 1.2's ``build/signoff/trk_cam``, so it also counted none of the
+partitions' power (17.3 mW, IR 0.23%). The configuration's macro now names
+the speed grade's partition report (``4a327cd``), and ``--only levels``
+passes. The second run (``build/signoff/seoul_trk_1200.run2``, 6,936 s at
+ten cores) counts each partition with the 70.74 mW of its own run:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 3362 s
+   PASS  power        4 of 4 items passed, 3574 s
+           note: each trk_cam counts with the 70.74 mW of its own run
+   PASS  ir           2 of 2 items passed, 6006 s
+   PASS  routing      5 of 5 items passed, 6936 s
+   SIGNOFF PASS seoul_trk_1200: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup +3.0 ps at SS (``cam2_data[0]`` into ``cam2``'s slice), hold +13.3 ps
+at FF, output paths +141 ps (``rec_ready``) and +52 ps hold (``pose_data``),
+power 300.25 mW at TT with the partitions, IR 1.16% (VDD) and 1.31% (VSS) against 1.9%
+(S5's aim about 1.8%), coverage 99.3% of lines and 98.6% of branches,
+mutants 28 of 30 and 18 of 20, frozen ports, pins, order and outline of
+release 1.2 unchanged, and the goals (lane rate 0.9552, iteration 634
+cycles, departure 23,934, die area) within their bounds. 46,623 synthesized
+cells are counted by sign-off.
+
+Own checks
+----------
+
+Each ran on the same layout (``make grade-checks``, and ``make
+grade-vt-floors grade-leakage``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan of the routed top
+     - 20 of 20; C1 9.312 um, H 11.832 um, C2 clear; cam3's slice (152
+       registers) in C2; three scan chains of 6,029, 6,030 and 1,419 flops
+   * - targets
+     - cells 40,678 and 46,629 (at most 58,500 and 61,500); SLVT 0.0% and
+       0.9%; partition utilization 56.3%; channels at most 12 um
+   * - scan shift
+     - 19 chains, 40,334 flops, flushed with 1,024 random bits, 0 mismatches
+   * - unknown outputs from reset
+     - none, 2,075 core and 188 ring samples
+   * - flat timing, func
+     - setup at SS +11.9 ps, hold at FF +0.58 ps, 85,959 endpoints, none
+       unconstrained
+   * - flat timing, shift
+     - setup at SS +541.3 ps, hold at FF +0.58 ps
+   * - named paths, setup SS / hold FF (func)
+     - streams: cam0 +32.0 / +6.1, cam1 +42.2 / +8.6, cam2 +32.6 / +8.1,
+       cam3 +47.1 / +4.0 ps; readies +82.5 to +129.8 / +37.1 to +59.1 ps;
+       partition pins in +40.1 to +74.6, out +22.8 to +170.3 ps at SS
+   * - Vt floors
+     - no endpoint under its floor at either level (setup SS, hold FF in
+       func and shift)
+   * - leakage at TT (standard cells)
+     - partition 9.78 uW, 0.2161 nW a cell (release 1.2: 8.15 uW, 0.1927);
+       top 24.54 uW, 0.3859 nW a cell (release 1.2: 31.82 uW, 0.5627)
+   * - stacked IR at 1.25 times peak
+     - top 1.453% (VDD) and 1.639% (VSS) against 2.375% at 1.25 times; stacked over ``u_cam1`` 1.678% and 1.892% against 3% (``make grade-ir-stacked`` on the second run)
+
+Clock insertion and skew, in ps (``make grade-clock-report``, derates off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk``
+     - insertion at SS
+     - skew at SS (setup)
+     - insertion at FF
+   * - partition alone
+     - 156.4 to 200.9, mean 170.3
+     - 115.7
+     - 89.1 to 124.7
+   * - top on the partition's views
+     - 429.2 to 552.2, mean 499.3
+     - 142.8
+     - 263.7 to 350.4
+   * - flat
+     - 429.4 to 552.2, mean 475.5
+     - 142.8
+     - 264.0 to 350.4
+
+The mean arrival that the port budgets count from is 499.3 ps at the top on
+the views and 475.5 ps flat, because the partitions' registers are clocked
+ahead of the top's clock-gated registers. That is why sign-off (on the
+views) and flat timing read the stream inputs about 24 ps apart at SS and
+more at FF with derates, and why the ECO keeps its high hold floor.
+
+Not run or open
+---------------
+
+- Glitch power (S5) was measured on the partition only (``make
+  grade-glitch-power grade-glitch-ir``, on the layout above and
+  ``build/signoff/trk_cam_1200``). The multiply arrays draw 8.41 mW without
+  glitches and 10.10 mW with them at TT (16.8%), all standard cells 26.32
+  and 29.04 mW, and sign-off's 70.74 mW rises to a peak of 73.60 mW (+4.0%).
+  The IR at 1.25 times with the glitches stays at sign-off's 0.225% (VDD)
+  and 0.253% (VSS) against 0.625%, since the worst pins are clock buffers
+  away from the arrays. The top's run waits for a sign-off run that counts
+  the partitions' power: its simulations were run, but its tables and IR
+  were not, so the top's drop with glitches is not known.
+- The top's tree keeps 123 ps of spread between ungated and clock-gated
+  registers; balancing them would narrow the stream inputs' window between
+  sign-off's setup and flat hold, which is 4 to 8 ps of hold at FF now.
+- The partition's hold at FF keeps 6.0 ps at sign-off and 1.7 ps on the
+  router's extraction (``cam_data`` inputs, as in release 1.2).
