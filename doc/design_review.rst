@@ -321,4 +321,4 @@ that review numbers them.
      - M8 and M9 straps at 6 um instead of 10 um, on the flow's placed
        estimate (``runs/grade_1200_first.rst``); sign-off ``ir`` of
        ``seoul_trk_1200`` 1.16% (VDD) and 1.31% (VSS) at sign-off's power with the partitions, 1.678% and 1.892% stacked at 1.25 times and ``make grade-ir-stacked``
-       (``runs/grade_1200_signoff.rst``). The glitch runs are done on the partition (arrays 16.8% glitch share, drop with glitches 0.225% and 0.253% at 1.25 times); the top's glitch tables and IR are not run.
+       (``runs/grade_1200_signoff.rst``). The glitch runs, on the same layout (``make grade-glitch-power grade-glitch-ir``): arrays' glitch share 16.8% in the partition, 13.7% and 11.9% in the top's pose update and keyframe rows; peak 73.60 and 311.70 mW; drop with glitches at 1.25 times 0.225%/0.253% (partition), 1.512%/1.706% (top), 1.737%/1.959% stacked (``runs/grade_1200_signoff.rst``).

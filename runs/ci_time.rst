@@ -119,7 +119,10 @@ two never make it at once. For the first five minutes the run asks for
 about 16 threads of the machine's 15 cores.
 
 The last two runs shared the machine with a sign-off run of the top, so
-their times are longer than CI's own. The step that failed once on the
+their times are longer than CI's own. The CI service's run on landing commit
+``daa3d22``, the same steps with the crash rerun of ``scripts/steps.sh``,
+passed in 1,248 s (20 min 48 s), as the service reported it; its step times
+were not kept. The step that failed once on the
 machine that runs CI, with Yosys's read_slang stopping on
 ``malloc(): unaligned tcache chunk detected`` inside sign-off's mutants
 check of the top, did not recur in these runs or in 48 runs of the same

@@ -194,19 +194,92 @@ ahead of the top's clock-gated registers. That is why sign-off (on the
 views) and flat timing read the stream inputs about 24 ps apart at SS and
 more at FF with derates, and why the ECO keeps its high hold floor.
 
+Glitch power and IR with glitches (S5)
+--------------------------------------
+
+``make grade-glitch-power grade-glitch-ir
+GRADE_GLITCH_SIGNOFF_seoul_trk=build/signoff/seoul_trk_1200.run2`` ran on
+the layout above with the partition's run ``build/signoff/trk_cam_1200`` and
+the top's recorded run, which counts the partitions' power. The method is
+release 1.2's (``runs/glitch_power.rst``): a run of each routed netlist with
+typical delays against a zero-delay run of the same stimulus, at TT, one
+seed, with the arrays' power of each window from the timer
+(``tools/glitch_grade_1200.mk``), and sign-off's voltage files scaled per pin
+by the project's solve with and without the glitches
+(``tools/glitch_ir_grade_1200.tcl``). Power in mW at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and window
+     - Arrays without / with glitches
+     - Glitch share
+     - Over 20%
+     - Level's standard cells without / with
+     - Release 1.2's share
+   * - ``trk_cam``, workload
+     - 8.407 / 10.103
+     - 16.8%
+     - interpolator tree 21.7%
+     - 26.322 / 29.036
+     - 18.7%
+   * - ``seoul_trk``, workload
+     - 0.078 / 0.078 (units idle)
+     - 0.0%
+     - none
+     - 7.785 / 7.802
+     - 0.0%
+   * - ``seoul_trk``, pose update
+     - 5.595 / 6.485
+     - 13.7% (units 10.4 to 15.9%)
+     - none
+     - 15.901 / 17.168
+     - 18.6%
+   * - ``seoul_trk``, keyframe rows
+     - 9.226 / 10.472
+     - 11.9% (units 7.0 to 13.2%)
+     - none
+     - 24.191 / 26.424
+     - 17.7%
+
+The top's units glitch less than release 1.2's and draw more without
+glitches. Their arithmetic was restructured for the speed grade (operands
+selected ahead of each multiplier, ``doc/spec.rst``, Speed grade) and the
+clock is 11% faster; these runs do not tell the two causes apart. Each instance keeps its
+sign-off power and adds its glitch increase in sign-off's window: the
+partition rises from 70.739 to a peak of 73.596 mW (+4.04%), the top from
+300.251 to 311.699 mW (+3.81%; 4 x 2.857 mW of the partitions and 0.017 mW of
+its own cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drop at 1.25 times, % of 0.7 V (VDD / VSS)
+     - Without glitches
+     - With glitches
+     - Limit
+   * - ``trk_cam``
+     - 0.225 / 0.253
+     - 0.225 / 0.253
+     - 0.625
+   * - ``seoul_trk``
+     - 1.453 / 1.639
+     - 1.512 / 1.706
+     - 2.375
+   * - stacked, under ``u_cam1``
+     - 1.678 / 1.892
+     - 1.737 / 1.959
+     - 3
+
+The partition's worst pins are clock buffers away from the arrays, so its
+drop does not move. The project's own solver reads the top at about a third
+of sign-off's, as for release 1.2 (0.553% and 0.607% with glitches), so the
+judged figures are sign-off's voltage files scaled per pin. The figures
+without glitches are ``make grade-ir-stacked``'s.
+
 Not run or open
 ---------------
 
-- Glitch power (S5) was measured on the partition only (``make
-  grade-glitch-power grade-glitch-ir``, on the layout above and
-  ``build/signoff/trk_cam_1200``). The multiply arrays draw 8.41 mW without
-  glitches and 10.10 mW with them at TT (16.8%), all standard cells 26.32
-  and 29.04 mW, and sign-off's 70.74 mW rises to a peak of 73.60 mW (+4.0%).
-  The IR at 1.25 times with the glitches stays at sign-off's 0.225% (VDD)
-  and 0.253% (VSS) against 0.625%, since the worst pins are clock buffers
-  away from the arrays. The top's run waits for a sign-off run that counts
-  the partitions' power: its simulations were run, but its tables and IR
-  were not, so the top's drop with glitches is not known.
 - The top's tree keeps 123 ps of spread between ungated and clock-gated
   registers; balancing them would narrow the stream inputs' window between
   sign-off's setup and flat hold, which is 4 to 8 ps of hold at FF now.
