@@ -74,3 +74,25 @@ grade-ci-function: $(GRADE_DESIGNS)
 grade-ci-early: $(GRADE_BUILD)/trk_cam/3_place_gp.def $(GRADE_BUILD)/seoul_trk/synth/netlist.v $(GRADE_PARTITION_VIEWS)
 	signoff run signoff/trk_cam_1200.toml --early $(GRADE_BUILD)/trk_cam/3_place_gp.def
 	signoff run signoff/seoul_trk_1200.toml --early $(GRADE_BUILD)/seoul_trk/synth/netlist.v
+
+# the speed grade's layout as make builds it from this tree, against the manifest of its signed-off build
+# grade_1200/build.sha256 was written by 'make grade-manifest' on the layout of d77dc2f (runs/grade_1200_signoff.rst);
+# a clean clone's build matched it file for file.
+GRADE_MANIFEST := $(GRADE)/build.sha256
+GRADE_MANIFEST_FILES := $(foreach level,$(GRADE_LEVELS),$(foreach file,gds def v spef,$(GRADE_BUILD)/$(level)/6_final.$(file))) \
+	$(foreach level,$(GRADE_LEVELS),$(GRADE_BUILD)/$(level)/synth/netlist.v)
+
+.PHONY: grade-manifest check-grade-1200 check-grade-1200-bad
+grade-manifest: $(GRADE_BUILD)/trk_cam/6_final.gds $(GRADE_BUILD)/seoul_trk/6_final.gds
+	sha256sum $(GRADE_MANIFEST_FILES) > $(GRADE_MANIFEST)
+
+check-grade-1200: $(GRADE_BUILD)/trk_cam/6_final.gds $(GRADE_BUILD)/seoul_trk/6_final.gds
+	sha256sum --strict -c $(GRADE_MANIFEST)
+
+# the same check must fail on a manifest whose top DEF sum differs in its last digit
+check-grade-1200-bad: check-grade-1200
+	@mkdir -p build/checks
+	python3 -c "lines = open('$(GRADE_MANIFEST)').read().splitlines(); \
+	  lines = [l[:63] + ('1' if l[63] == '0' else '0') + l[64:] if l.endswith('seoul_trk/6_final.def') else l for l in lines]; \
+	  print('\\n'.join(lines))" > build/checks/grade_1200_changed.sha256
+	! sha256sum --strict -c build/checks/grade_1200_changed.sha256
