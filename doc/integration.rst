@@ -19,7 +19,13 @@ collects release 1.2's views into ``build/handoff_vt`` the same way: the
 top's netlist, SPEF, GDS and Liberty at SS, TT and FF are written again from
 the database after its Vt ECO, its LEF is release 1.1's, since no shape
 changed, and the partition's views are release 1.0's
-(``runs/vt_release_1_2.rst``). Each manifest lists every other file of its
+(``runs/vt_release_1_2.rst``). ``make grade-handoff`` collects the speed
+grade's views (release 2.0, not yet released) into
+``build/handoff_grade_1200`` the same way, from both levels' routed databases
+in ``grade_1200/``, its own constraints, and the IR maps of the speed grade's
+sign-off runs (``make grade-ir-stacked``, which refuses a top run whose
+``levels`` check did not pass, since that run counts none of the partitions'
+current). Each manifest lists every other file of its
 folder and is checked as it is written, and release 1.2's is
 ``runs/handoff_release_1_2.sha256``.
 

@@ -232,9 +232,15 @@ grade-clock-report-bad:
 GRADE_IR_LIMITS = $(GRADE_IR_MAPS_BUILD)/limits
 
 # $(call grade_ir_results,TOP_RUN,PARTITION_RUN)
+# The top's run must have passed its levels check, or its power and drop count none of the partitions' current
+# (a first run that looked for the partition's report under the wrong name read 17.3 mW and 0.23%).
 grade_ir_results = missing=0; for run in $(2) $(1); do for net in VDD VSS; do test -s $$run/ir/$$net.voltage.csv \
 	|| { echo "FAIL: sign-off has no ir report in $$run ($$net.voltage.csv is missing), run sign-off's ir check of that level first"; \
-	  missing=1; }; done; done; test $$missing = 0
+	  missing=1; }; done; done; \
+	python3 -c "import json, sys; checks = json.load(open(sys.argv[1]))['checks']; \
+	  status = checks['levels']['status'] if 'levels' in checks else 'absent'; \
+	  print('FAIL: the top run %s has levels %s, so its drop counts no partition current' % (sys.argv[2], status)) if status != 'pass' else None; \
+	  sys.exit(status != 'pass')" $(1)/report.json $(1) || missing=1; test $$missing = 0
 
 # $(call grade_ir_maps,TOP_RUN,PARTITION_RUN,OUT)
 grade_ir_maps = $(call ir_maps,--run $(1) --level seoul_trk --partition-run $(2) --partition-level trk_cam \
@@ -260,6 +266,15 @@ grade-ir-stacked-bad:
 	fi
 	@grep -m 1 -E '^FAIL: sign-off has no ir report in $(GRADE_IR_BAD)/no_ir' $(GRADE_IR_BAD)/no_ir.log \
 	  || { echo "ir maps failed the top run without ir results for another reason"; cat $(GRADE_IR_BAD)/no_ir.log; exit 1; }
+	@mkdir -p $(GRADE_IR_BAD)/no_levels
+	@for item in layout ir; do ln -s $(abspath $(GRADE_IR_RUN_seoul_trk))/$$item $(GRADE_IR_BAD)/no_levels/$$item; done
+	@python3 -c "import json, sys; r = json.load(open(sys.argv[1])); r['checks']['levels']['status'] = 'fail'; \
+	  json.dump(r, open(sys.argv[2], 'w'))" $(GRADE_IR_RUN_seoul_trk)/report.json $(GRADE_IR_BAD)/no_levels/report.json
+	@if ( $(call grade_ir_results,$(GRADE_IR_BAD)/no_levels,$(GRADE_IR_RUN_trk_cam)) ) > $(GRADE_IR_BAD)/no_levels.log 2>&1; then \
+	  echo "ir maps passed a top run whose levels check failed"; exit 1; \
+	fi
+	@grep -m 1 -E '^FAIL: the top run $(GRADE_IR_BAD)/no_levels has levels fail' $(GRADE_IR_BAD)/no_levels.log \
+	  || { echo "ir maps failed the top run without levels for another reason"; cat $(GRADE_IR_BAD)/no_levels.log; exit 1; }
 	@ln -s $(abspath $(GRADE_IR_RUN_trk_cam))/layout $(GRADE_IR_BAD)/partition/layout
 	@awk -F, -v OFS=, 'NR == 200000 { $$6 = sprintf("%.6f", $$6 - 0.040) } { print }' \
 	  $(GRADE_IR_RUN_trk_cam)/ir/VDD.voltage.csv > $(GRADE_IR_BAD)/partition/ir/VDD.voltage.csv
@@ -280,4 +295,4 @@ grade-ir-stacked-bad:
 	@grep -E 'FAIL: (seoul_trk|stacked) VDD drop' $(GRADE_IR_BAD)/top.log
 	@test $$(grep -c -E 'FAIL: (seoul_trk|stacked) VDD drop' $(GRADE_IR_BAD)/top.log) = 2 \
 	  || { echo "ir maps failed the low feed of u_cam1, but not on both the top and the stack"; tail -3 $(GRADE_IR_BAD)/top.log; exit 1; }
-	@echo "ir maps: failed on the top run without results, the low partition pin and the low feed of u_cam1, as they must"
+	@echo "ir maps: failed on the top run without results, the top run without levels, the low partition pin and the low feed of u_cam1, as they must"

@@ -34,8 +34,16 @@ GRADE_GLITCH_VARIABLES = GRADE_GLITCH_INNER=1 GLITCH_BUILD=$(GRADE_GLITCH_RUNS) 
 ifndef GRADE_GLITCH_INNER
 
 # A level is run only once its sign-off has finished, since its SDF and power start from sign-off's files.
+# A top run whose levels check failed counts none of the partitions' power, so it is refused.
+# $(call grade_glitch_levels,REPORT,LEVEL)
+grade_glitch_levels = python3 -c "import json, sys; checks = json.load(open(sys.argv[1]))['checks']; \
+	  status = checks['levels']['status'] if 'levels' in checks else 'absent'; \
+	  bad = sys.argv[2] == 'seoul_trk' and status != 'pass'; \
+	  print('glitch: %s has levels %s, so its power counts no partition' % (sys.argv[1], status)) if bad else None; \
+	  sys.exit(bad)" $(1) $(2)
 grade_glitch_signed_off = test -s $(GRADE_GLITCH_SIGNOFF_$(1))/report.json \
-	|| { echo "glitch: $(GRADE_GLITCH_SIGNOFF_$(1)) has no report.json, so its sign-off has not finished"; exit 1; }
+	|| { echo "glitch: $(GRADE_GLITCH_SIGNOFF_$(1)) has no report.json, so its sign-off has not finished"; exit 1; }; \
+	$(call grade_glitch_levels,$(GRADE_GLITCH_SIGNOFF_$(1))/report.json,$(1))
 grade_glitch_activity = $(foreach window,$(2),$(GRADE_GLITCH_RUNS)/$(1)/$(window)/activity.txt)
 
 $(call grade_glitch_activity,trk_cam,workload) &: FORCE
@@ -204,6 +212,9 @@ grade-glitch-bad: $(GRADE_GLITCH_BUILD)/power_trk_cam.txt $(GRADE_GLITCH_BUILD)/
 	cp $(GRADE_GLITCH_BUILD)/ir/trk_cam_signoff/ir/VSS.voltage.csv $(GRADE_GLITCH_BAD)/ir_cut/ir/; \
 	expect ir-cut 'FAIL .*cut short' python3 scripts/glitch_ir_scale.py --signoff $(GRADE_GLITCH_SIGNOFF_trk_cam) \
 		--base $(GRADE_GLITCH_BAD)/ir_cut --glitch $(GRADE_GLITCH_BUILD)/ir/trk_cam --out $(GRADE_GLITCH_BAD)/ir_scaled; \
+	python3 -c "import json, sys; r = json.load(open(sys.argv[1])); r['checks']['levels']['status'] = 'fail'; \
+		json.dump(r, open(sys.argv[2], 'w'))" $(GRADE_GLITCH_SIGNOFF_seoul_trk)/report.json $(GRADE_GLITCH_BAD)/no_levels.json; \
+	expect top-no-levels 'has levels fail' $(call grade_glitch_levels,$(GRADE_GLITCH_BAD)/no_levels.json,seoul_trk); \
 	echo "glitch checks: every doctored copy failed for its own reason"
 
 endif

@@ -96,3 +96,19 @@ check-grade-1200-bad: check-grade-1200
 	  lines = [l[:63] + ('1' if l[63] == '0' else '0') + l[64:] if l.endswith('seoul_trk/6_final.def') else l for l in lines]; \
 	  print('\\n'.join(lines))" > build/checks/grade_1200_changed.sha256
 	! sha256sum --strict -c build/checks/grade_1200_changed.sha256
+
+# release 2.0's hand-off, as release 1.2's (doc/integration.rst, Hand-off), from the speed grade's routed levels,
+# their views (one corner a session) and the IR maps of make grade-ir-stacked
+GRADE_HANDOFF := build/handoff_grade_1200
+GRADE_HANDOFF_VIEWS := $(GRADE_VIEWS)/trk_cam.lef $(foreach corner,slow typical fast,$(GRADE_VIEWS)/trk_cam_$(corner).lib) \
+	$(GRADE_TOP_VIEWS)/seoul_trk.lef $(foreach corner,slow typical fast,$(GRADE_TOP_VIEWS)/seoul_trk_$(corner).lib)
+
+.PHONY: grade-handoff
+grade-handoff: $(GRADE_BUILD)/trk_cam/6_final.gds $(GRADE_BUILD)/seoul_trk/6_final.gds $(GRADE_HANDOFF_VIEWS) grade-ir-stacked
+	@rm -rf $(GRADE_HANDOFF) && mkdir -p $(GRADE_HANDOFF)/constraints $(GRADE_HANDOFF)/ir_maps
+	$(foreach level,$(GRADE_LEVELS),$(foreach file,gds v spef,cp $(GRADE_BUILD)/$(level)/6_final.$(file) $(GRADE_HANDOFF)/$(level).$(file) &&)) true
+	cp $(GRADE_HANDOFF_VIEWS) $(GRADE_HANDOFF)/
+	cp $(foreach level,$(GRADE_LEVELS),$(GRADE)/constraints/$(level)_func.sdc $(GRADE)/constraints/$(level)_shift.sdc) $(GRADE_HANDOFF)/constraints/
+	cp $(GRADE_IR_MAPS_BUILD)/*.png $(GRADE_HANDOFF)/ir_maps/
+	@cd $(GRADE_HANDOFF) && find . -type f | sort | xargs sha256sum > $(abspath $(GRADE_HANDOFF)).sums && mv $(abspath $(GRADE_HANDOFF)).sums SHA256SUMS
+	@scripts/check_manifest.sh $(GRADE_HANDOFF) && cat $(GRADE_HANDOFF)/SHA256SUMS
