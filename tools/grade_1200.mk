@@ -4,3 +4,6 @@ synthesize_grade = PARTITION_LIB=$(4) $(SYNTH) tools/synth_grade_1200.tcl $(1) $
 
 # options of the simulator that start one module from a random two-state value: $(call random_start,SEED,MODULE)
 random_start = --two-state=random:$(1) --two-state-module $(2)
+
+# one bench run kept whatever its verdict, for probes that expect failures: $(call simulate_probe,FILE_LIST,BENCH_TOP,PLUSARGS,LOG)
+simulate_probe = $(SIM) -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1
