@@ -287,7 +287,12 @@ that review numbers them.
        resets with 0, 1 and 2 beats held). All four camera streams have
        slices, ``cam0`` and ``cam2`` since their unsliced readies missed on
        the first routed top; the record and pose ports have none
-       (``runs/grade_1200_signoff.rst``).
+       (``runs/grade_1200_signoff.rst``). A directed copy of the bench
+       resets the core 0 to 5 cycles after a frame's last beat: the bench's
+       rule on readies during reset entry fails the speed grade at 2 and 3
+       cycles and release 1.1 at 0 and 1, while both keep the interface's
+       reset rules (``make grade-probe-reset``,
+       ``runs/grade_1200_reset_probe.rst``).
    * - S3
      - The four cameras' 30-cycle stagger is compute, not downlink, and the
        iteration has 6 cycles of room (634 of 640), so one product stage

@@ -112,3 +112,40 @@ grade-handoff: $(GRADE_BUILD)/trk_cam/6_final.gds $(GRADE_BUILD)/seoul_trk/6_fin
 	cp $(GRADE_IR_MAPS_BUILD)/*.png $(GRADE_HANDOFF)/ir_maps/
 	@cd $(GRADE_HANDOFF) && find . -type f | sort | xargs sha256sum > $(abspath $(GRADE_HANDOFF)).sums && mv $(abspath $(GRADE_HANDOFF)).sums SHA256SUMS
 	@scripts/check_manifest.sh $(GRADE_HANDOFF) && cat $(GRADE_HANDOFF)/SHA256SUMS
+
+# The bench's rule that a ready falls only after a transfer while the core enters reset is stricter than the
+# interface. A copy of the bench with a directed run (grade_1200/tb/reset_after_last.diff) resets the core 0 to 5
+# cycles after a frame's last beat on each camera, on the speed grade and on release 1.1, and its table must equal
+# grade_1200/tb/reset_after_last.expected, which holds the failures of both.
+GRADE_PROBE := $(GRADE_BUILD)/probe_reset
+probe_runs = grade:0.833:held_low grade:0.833:next_frame release_1_1:0.94:held_low release_1_1:0.94:next_frame
+
+.PHONY: grade-probe-reset grade-probe-reset-bad
+grade-probe-reset: $(GRADE_BUILD)/seoul_trk_1200.json $(ECO_DESIGN)
+	@rm -rf $(GRADE_PROBE) && mkdir -p $(GRADE_PROBE)
+	cp $(ECO_SRC)/tb/tb_seoul_trk.sv $(GRADE_PROBE)/tb_seoul_trk.sv
+	patch -s $(GRADE_PROBE)/tb_seoul_trk.sv $(GRADE)/tb/reset_after_last.diff
+	@for design in grade:$(GRADE_BUILD)/seoul_trk_1200.json release_1_1:$(ECO_DESIGN); do \
+	  { python3 scripts/design_files.py get $${design#*:} files; ls tb/models/*.v $(KIT_CELL_MODELS); \
+	    echo $(GRADE_PROBE)/tb_seoul_trk.sv; } > $(GRADE_PROBE)/$${design%%:*}.f; done
+	@for run in $(probe_runs); do \
+	  rtl=$${run%%:*}; period=$$(echo $$run | cut -d: -f2); source=$${run##*:}; \
+	  echo "probe: $$rtl $$source"; \
+	  $(call simulate_probe,$(GRADE_PROBE)/$$rtl.f,$(BENCH_TOP),+test=reset_after_last $$([ $$source = next_frame ] && echo +next_frame) \
+	    +cases=$(ECO_SRC)/tests/cases +period_ns=$$period,$(GRADE_PROBE)/$${rtl}_$$source.log); \
+	done
+	python3 $(GRADE)/scripts/reset_probe_table.py $(foreach run,$(probe_runs),$(word 1,$(subst :, ,$(run)))_$(word 3,$(subst :, ,$(run)))=$(GRADE_PROBE)/$(word 1,$(subst :, ,$(run)))_$(word 3,$(subst :, ,$(run))).log) \
+	  > $(GRADE_PROBE)/table.txt
+	diff $(GRADE)/tb/reset_after_last.expected $(GRADE_PROBE)/table.txt
+	@echo "probe: the table equals grade_1200/tb/reset_after_last.expected"
+
+# a run cut after its first camera, and a table with one case changed, must both fail
+grade-probe-reset-bad: grade-probe-reset
+	@awk '/^CASE camera 1 offset 0/ { exit } { print }' $(GRADE_PROBE)/grade_held_low.log > $(GRADE_PROBE)/cut.log
+	@if python3 $(GRADE)/scripts/reset_probe_table.py cut=$(GRADE_PROBE)/cut.log > $(GRADE_PROBE)/cut.txt 2>&1; then \
+	  echo "probe table passed a cut run"; exit 1; fi
+	@grep -m1 'FAIL .*have no CASE line' $(GRADE_PROBE)/cut.txt
+	@sed '3s/fail at reset edge 3/pass/' $(GRADE_PROBE)/table.txt > $(GRADE_PROBE)/changed.txt
+	@if diff -q $(GRADE)/tb/reset_after_last.expected $(GRADE_PROBE)/changed.txt > /dev/null; then \
+	  echo "probe: a changed table compared equal"; exit 1; fi
+	@echo "probe: the cut run and the changed table failed, as they must"
