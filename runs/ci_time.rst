@@ -112,14 +112,24 @@ below are ``.ci/run`` in a fresh clone with an empty HOME.
      - 1,594
      - 1,393
      - 1,594 s (26 min 34 s), 28 passed
+   * - ``e825980``, beside a clean build and a sign-off run of the partition
+       at eight cores
+     - 297 (70, 39, 17, 1, 170)
+     - 1,182
+     - 1,123
+     - 1,182 s (19 min 42 s), 28 passed
 
 The speed grade's steps make the patched copy of release 1.1's sources in
 their first minute, about 15 minutes before the ECO step needs it, so the
 two never make it at once. For the first five minutes the run asks for
 about 16 threads of the machine's 15 cores.
 
-The last two runs shared the machine with a sign-off run of the top, so
-their times are longer than CI's own. The CI service's run on landing commit
+The two runs beside the top's sign-off shared the machine with it, so
+their times are longer than CI's own. The run on ``e825980`` started with
+only PATH, PYTHON_EXE and FLOW_HOME in its environment and an empty HOME; a
+clean build of every release ran beside its first 14 minutes, and the
+speed grade partition's sign-off at eight cores beside its last six. Its log holds no
+warning or error line. The CI service's run on landing commit
 ``daa3d22``, the same steps with the crash rerun of ``scripts/steps.sh``,
 passed in 1,248 s (20 min 48 s), as the service reported it; its step times
 were not kept. The step that failed once on the
