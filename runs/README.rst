@@ -347,6 +347,19 @@ SRAMs and, for the top, without the partitions.
      - 0 (router and sign-off)
      - 45,242, 63,519 routed
      - 179.7 x 182.5, 509.8 x 382.3
+   * - ``make -j2 signoff`` (clean clone, ``runs/grade_1200_signoff.rst``,
+       Clean build)
+     - ``e825980``
+     - ``trk_cam_1200``, ``seoul_trk_1200``, ``trk_cam``, ``seoul_trk_vt``
+     - GDS of every release; SIGNOFF PASS at all four, records matched, the
+       speed grade's build equal to its manifest, 48 of 48 steps
+     - +17.8, +3.0, +23.8, +24.5
+     - 0
+     - +6.0, +13.3, +6.9 and +12.9 ps at FF
+     - 0
+     - 0
+     - 40,670, 46,623, 38,903, 41,726 (sign-off)
+     - 179.7 x 182.5, 509.8 x 382.3
 
 Records
 -------
@@ -398,7 +411,7 @@ Records
   the worst paths of both levels.
 - ``grade_1200_signoff.rst``: the speed grade's first full pass, the sign-off
   of both levels, its own checks, Vt stage, clocks, leakage and glitch power,
-  and its RTL freeze.
+  its RTL freeze, and the clean build's ``make signoff``.
 
 Pictures
 --------

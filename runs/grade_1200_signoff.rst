@@ -1,5 +1,5 @@
 Speed grade: first full pass and sign-off of both levels at 0.833 ns
-===================================================================
+====================================================================
 
 Both levels were laid out again from synthesis to GDS with the changes
 below, signed off with every check, and read by the project's own checks.
@@ -276,6 +276,76 @@ drop does not move. The project's own solver reads the top at about a third
 of sign-off's, as for release 1.2 (0.553% and 0.607% with glitches), so the
 judged figures are sign-off's voltage files scaled per pin. The figures
 without glitches are ``make grade-ir-stacked``'s.
+
+Clean build and ``make signoff``
+--------------------------------
+
+``make -j2 signoff`` ran in a fresh clone of commit ``e825980`` with an empty
+build folder on 2026-12-25, from 04:02 to 08:04 UTC (14,503 s). It built
+releases 1.0, 1.1 and 1.2 and both levels of the speed grade from RTL to GDS
+in 33 minutes, then ran ``scripts/signoff_steps``, one sign-off at a time at
+eight cores (exit status 0):
+
+.. code-block:: text
+
+   SIGNOFF PASS trk_cam_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS  record       21 of 21 items passed, 0 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS seoul_trk_1200: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS trk_cam: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS seoul_trk_vt: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff_steps: 48 passed, 0 failed, in 12563 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Seconds
+     - Result
+   * - sign-off ``trk_cam_1200``
+     - 1,105
+     - PASS; setup +17.8 ps at SS, hold +6.0 ps at FF, 70.74 mW, IR 0.180% and
+       0.202%, coverage 100% and 99.58%, mutants 28 of 30 and 18 of 20; each
+       recorded figure matched (21 of 21)
+   * - sign-off ``seoul_trk_1200``
+     - 5,628
+     - PASS; setup +3.0 ps at SS (``cam2_data[0]``), hold +13.3 ps at FF,
+       300.3 mW, IR 1.162% and 1.311% at ``u_cam1``, coverage 99.33% and
+       98.59%, mutants 28 of 30 and 18 of 20, frozen ports and outline kept,
+       goals and levels passed; each recorded figure matched (21 of 21)
+   * - sign-off ``trk_cam`` and ``seoul_trk_vt`` (release 1.2)
+     - 1,016 and 4,190
+     - PASS at both; each recorded figure matched (20 and 22)
+   * - releases 1.0, 1.1 and 1.2 against their manifests, and the damaged
+       copies
+     - 28
+     - 10, 5 and 5 files OK; each check failed on its damaged manifest
+   * - the speed grade's build against ``grade_1200/build.sha256``
+     - 9 and 9
+     - all 10 files OK (GDS, DEF, netlist and SPEF of both levels, both
+       synthesized netlists); the check failed on the damaged copy
+   * - release 1.1's function, release 1.2's own checks and hand-off
+     - 267
+     - passed
+   * - the speed grade's own checks and their damaged copies (Vt floors,
+       leakage, floorplan, targets, scan shift, unknown outputs, flat timing,
+       clocks, stacked IR)
+     - 266
+     - passed, with the figures of the own-checks table above (flat timing
+       func +11.94 ps at SS and +0.58 ps hold at FF over 85,959 endpoints)
+   * - the reset probe (``make grade-probe-reset`` and its damaged copy)
+     - 27
+     - the table equals ``grade_1200/tb/reset_after_last.expected``
+   * - the speed grade's hand-off (``make grade-handoff``)
+     - 18
+     - written, with checksums
+
+``signoff/pending`` was empty. The clean build reproduced the recorded
+layout byte for byte, so every sign-off figure above equals the recording
+runs'. The glitch runs (``make grade-glitch-power grade-glitch-ir``) are not
+part of ``make signoff`` and were not run on this build.
 
 Not run or open
 ---------------
