@@ -345,7 +345,10 @@ eight cores (exit status 0):
 ``signoff/pending`` was empty. The clean build reproduced the recorded
 layout byte for byte, so every sign-off figure above equals the recording
 runs'. The glitch runs (``make grade-glitch-power grade-glitch-ir``) are not
-part of ``make signoff`` and were not run on this build.
+part of ``make signoff``; they ran on this build afterwards (1,258 s) and
+gave the figures of the glitch section above: arrays' glitch share 16.8%,
+13.7% and 11.9%, peak 73.596 and 311.699 mW, drop with glitches at 1.25
+times 0.225%/0.253%, 1.512%/1.706% and 1.737%/1.959% stacked.
 
 Not run or open
 ---------------
