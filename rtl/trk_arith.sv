@@ -50,6 +50,18 @@ module trk_arith
     row_shift <= jac_shift;
   end
 
+  // the update undoes the unit of the active keyframe's rows and inverse, so it keeps the shift of
+  // their switch, not that of a later run
+  logic [3:0] keyframe_shift;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      keyframe_shift <= 4'd0;
+    end else if (load_pose) begin
+      keyframe_shift <= row_shift;
+    end
+  end
+
   // programs of the units
   issue_t      [3:0][7:0]               issues;
   logic signed [3:0][SOURCES-1:0][18:0] program_sources;
@@ -250,7 +262,7 @@ module trk_arith
     .running      (tracking),
     .time_step    (time_step),
     .gradients    (gradients),
-    .jac_shift    (row_shift),
+    .jac_shift    (keyframe_shift),
     .load_pose    (load_pose),
     .header_pose  (header_pose),
     .pose         (pose),

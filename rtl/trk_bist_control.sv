@@ -21,12 +21,18 @@ module trk_bist_control (
   output logic [1:0]       fail_bits
 );
 
-  localparam logic [1:0] IDLE = 2'd0;
-  localparam logic [1:0] START = 2'd1;
-  localparam logic [1:0] RUN = 2'd2;
-  localparam logic [1:0] FINISH = 2'd3;
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] START = 3'd1;
+  localparam logic [2:0] RUN = 3'd2;
+  localparam logic [2:0] FINISH = 3'd3;
+  localparam logic [2:0] DONE = 3'd4;
 
-  logic [1:0] state;
+  // The ring side sees taken, busy and done through synchronizers of their own, done up to four ring_clk
+  // cycles late. The request is taken only SETTLE cycles after done clears, and busy clears only SETTLE
+  // cycles after done is set, so no read shows the old done with the request taken, or neither busy nor done.
+  localparam logic [5:0] SETTLE = 6'd40;
+
+  logic [2:0] state;
   logic       begin_test;
   logic [3:0] results;
   logic       partition_failed;
@@ -36,6 +42,20 @@ module trk_bist_control (
   logic [1:0] march_fail;
 
   assign begin_test = state == IDLE && stopped && !run && request && !taken;
+
+  // settle time after the start and after done
+  logic [5:0] settle;
+  logic       settled;
+
+  assign settled = settle == SETTLE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || begin_test || state == FINISH) begin
+      settle <= 6'd0;
+    end else if (!settled) begin
+      settle <= settle + 6'd1;
+    end
+  end
 
   // own march on both record srams
   trk_march_bist #(
@@ -72,14 +92,16 @@ module trk_bist_control (
           if (begin_test) begin
             state <= START;
             active <= 1'b1;
-            taken <= 1'b1;
             done <= 1'b0;
             results <= 4'd0;
             partition_failed <= 1'b0;
           end
         end
         START: begin
-          state <= RUN;
+          if (settled) begin
+            state <= RUN;
+            taken <= 1'b1;
+          end
         end
         RUN: begin
           if (!march_busy && march_done && &results) begin
@@ -87,10 +109,15 @@ module trk_bist_control (
           end
         end
         FINISH: begin
-          state <= IDLE;
-          active <= 1'b0;
+          state <= DONE;
           done <= 1'b1;
           fail <= partition_failed || march_fail != 2'd0;
+        end
+        DONE: begin
+          if (settled) begin
+            state <= IDLE;
+            active <= 1'b0;
+          end
         end
         default: begin
           state <= IDLE;

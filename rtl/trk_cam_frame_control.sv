@@ -162,7 +162,7 @@ module trk_cam_frame_control (
     pixel_count <= command_count > MAX_PIXELS ? MAX_PIXELS : command_count;
   end
 
-  // bist result, held until the next bist or core reset
+  // bist result, held until the next bist
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_event <= 1'b0;
@@ -173,19 +173,16 @@ module trk_cam_frame_control (
 
   logic result_clk;
 
+  // no reset, because the ring side keeps capturing it for a few ring_clk cycles after a core reset
   trk_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (!rst_n || bist_finish),
+    .enable      (bist_finish),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
 
   always_ff @(posedge result_clk) begin
-    if (!rst_n) begin
-      bist_result <= 8'd0;
-    end else begin
-      bist_result <= bist_fail;
-    end
+    bist_result <= bist_fail;
   end
 
 endmodule

@@ -50,6 +50,18 @@ module trk_arith
     row_shift <= jac_shift;
   end
 
+  // the update undoes the unit of the active keyframe's rows and inverse, so it keeps the shift of
+  // their switch, not that of a later run
+  logic [3:0] keyframe_shift;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      keyframe_shift <= 4'd0;
+    end else if (load_pose) begin
+      keyframe_shift <= row_shift;
+    end
+  end
+
   // programs of the units, each giving the issues and operand selects of the next cycle
   issue_t      [3:0][7:0]               next_issues;
   logic        [3:0][7:0][SOURCES-1:0]  a_selects;
@@ -302,7 +314,7 @@ module trk_arith
     .next_time_step  (next_time_step),
     .next_step_at    (next_step_at),
     .gradients       (gradients),
-    .jac_shift       (row_shift),
+    .jac_shift       (keyframe_shift),
     .load_pose       (load_pose),
     .header_pose     (header_pose),
     .pose            (pose),

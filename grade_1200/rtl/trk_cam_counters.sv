@@ -138,23 +138,19 @@ module trk_cam_counters (
     end
   end
 
+  // The committed totals have no reset. The ring side still captures them for a few ring_clk cycles
+  // after a core reset, so the cleared totals come in by the commit after the hold, as a phase's do.
   trk_clock_gate u_commit_gate (
     .clk         (clk),
-    .enable      (!rst_n || commit),
+    .enable      (commit),
     .test_enable (scan_en),
     .gated_clk   (commit_clk)
   );
 
   always_ff @(posedge commit_clk) begin
-    if (!rst_n) begin
-      samples <= 32'd0;
-      sample_cycles <= 32'd0;
-      iteration_max <= 16'd0;
-    end else begin
-      samples <= samples_total;
-      sample_cycles <= cycles_total;
-      iteration_max <= interval_max;
-    end
+    samples <= samples_total;
+    sample_cycles <= cycles_total;
+    iteration_max <= interval_max;
   end
 
 endmodule

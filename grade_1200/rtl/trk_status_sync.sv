@@ -19,20 +19,41 @@ module trk_status_sync (
 );
 
   // levels
+  logic [7:0] levels;
+
   trk_sync #(
     .WIDTH (9)
   ) u_levels (
     .clk      (clk),
     .rst_n    (rst_n),
     .async_in ({core_bist_taken, core_status}),
-    .sync_out ({bist_taken, status})
+    .sync_out ({bist_taken, levels})
   );
 
   logic stopped;
   logic bist_done;
 
-  assign stopped = status[0];
-  assign bist_done = status[4];
+  assign stopped = levels[0];
+  assign bist_done = levels[4];
+
+  // The two bist bits cross apart and can be seen a cycle apart, so bist_fail is taken from the core as the
+  // synchronized done rises, when the core's result has long settled, and done is shown a cycle later with it.
+  logic done_seen;
+  logic fail_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_seen <= 1'b0;
+      fail_taken <= 1'b0;
+    end else begin
+      done_seen <= bist_done;
+      if (bist_done && !done_seen) begin
+        fail_taken <= core_status[5];
+      end
+    end
+  end
+
+  assign status = {levels[7:6], done_seen ? fail_taken : levels[5], done_seen, levels[3:0]};
 
   // held data, without reset to keep the values of the last stop through a ring reset
   logic held_clk;
