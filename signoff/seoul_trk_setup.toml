@@ -54,6 +54,12 @@ from = ["u_registers.iterations", "u_registers.huber", "u_registers.damping", "u
 reason = "configuration written only while run is low, copied by the core under the synchronized run level"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_bist.fail"]
+to = ["u_status_sync.fail_taken"]
+reason = "BIST result level, taken once as the synchronized done rises, at least a ring_clk period after the core set it with done"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_config.stopped", "u_switch.keyframe_active", "u_switch.degenerate", "u_bist.active", "u_bist.done", "u_bist.fail", "u_record_store.rejected", "u_frame.frame_realigned", "u_bist.taken"]
 reason = "status levels into the ring domain through the two-flop synchronizer u_status_sync.u_levels"
