@@ -125,7 +125,7 @@ check-targets-bad: build/trk_cam/synth/netlist.v build/trk_cam/$(TARGET_STAGE).v
 		--netlist build/trk_cam/$(TARGET_STAGE).v
 
 # unit benches of the RTL blocks, in both simulators
-UNIT_FOLDERS = infra sampler cam arith top
+UNIT_FOLDERS = infra sampler cam arith top crossing cam_reset
 
 units:
 	$(foreach folder,$(UNIT_FOLDERS),$(MAKE) -f tb/unit/$(folder)/Makefile unit &&) true
