@@ -75,12 +75,7 @@ module tb_bist_status;
     return rise;
   endfunction
 
-  int unsigned core_cycle = 0;
   int unsigned ring_cycle = 0;
-
-  always @(posedge core_clk) begin
-    core_cycle <= core_cycle + 1;
-  end
 
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
