@@ -475,7 +475,9 @@ Conflicts and their outcome
      - ``pose_data``, ``pose_tag`` and ``pose_valid`` hold. The next frame
        does not start until the pose register is empty
    * - frames of different numbers held
-     - every partition with an older frame is released and loads the next
+     - every partition with an older frame is released and loads the next,
+       and every partition when no held frame is older than another
+       (``doc/spec.rst``, Frame synchronization)
 
 Resets
 ------

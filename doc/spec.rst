@@ -52,13 +52,16 @@ Frame synchronization
 All four maps of a tracked frame must come from the same instant. When all
 four partitions hold frames and their numbers differ, the top releases every
 partition whose frame is older than any other frame held, and those
-partitions load their next frame. Frame numbers are compared modulo 256:
-frame ``f`` is older than ``g`` when ``(g - f) mod 256`` lies between 1 and
-128. Of two different numbers at least one is then older, so a release always
-follows, and numbers 128 apart release both. A dropped frame or a reset
-therefore costs at most the frames needed to realign the streams.
-Realignment takes place whenever all four partitions hold frames. Frames of
-equal number wait while no keyframe is active or ``run`` is low.
+partitions load their next frame. Frame numbers are compared modulo 256.
+Frame ``f`` is older than ``g`` when ``(g - f) mod 256`` lies between 1 and
+127, and when the numbers differ but no held frame is older than another,
+every partition is released. The sources must give the frames of one instant
+the same number on every camera. A dropped frame or a reset then leaves every
+held number within 127 after the oldest, and realignment costs at most the
+frames needed to bring the streams level. Held numbers that do not lie within
+127 after one of them are not realigned. Realignment takes place whenever all
+four partitions hold frames. Frames of equal number wait while no keyframe is
+active or ``run`` is low.
 
 A partition discards beats through the next ``cam_last`` after a reset, so
 the first frame after power-up is discarded unless the source begins with a
