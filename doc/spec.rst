@@ -76,9 +76,9 @@ each camera. After a core reset or a BIST run the record store drops beats
 until the next header beat. A sequence of any other form (a fourth header
 beat, a record after fewer than three header beats, a header beat among the
 records, ``rec_last`` on a header beat, a 513th record of one camera) is
-rejected: the store drops beats through the next ``rec_last`` and then waits
-for a header beat. A rejected keyframe sets the sticky ``keyframe_rejected``
-status bit.
+rejected. The store then drops beats through the next ``rec_last``, the
+rejected beat's own included, and waits for a header beat, dropping other
+beats. A rejected keyframe sets the sticky ``keyframe_rejected`` status bit.
 
 Feature frames
 ~~~~~~~~~~~~~~
