@@ -295,8 +295,9 @@ Registers of seoul_trk
    * - 0x01
      - ``CONTROL``
      - read, write
-     - 0 ``run``; 1 ``bist`` (write 1 to request BIST; reads 1 until the core
-       has taken the request)
+     - 0 ``run``, 1 ``bist``. Writing 1 to ``bist`` requests BIST, and
+       writing 0 does not withdraw a request. ``bist`` reads 1 until the core
+       has taken the request
    * - 0x02
      - ``STATUS``
      - read
@@ -314,11 +315,11 @@ Registers of seoul_trk
    * - 0x05
      - ``DAMPING``
      - configuration
-     - 31:0 added to each Hessian diagonal element
+     - 31:0 added to each Hessian diagonal element, u32
    * - 0x06
      - ``PIVOT_FLOOR``
      - configuration
-     - 31:0 smallest pivot of a usable Hessian
+     - 31:0 smallest pivot of a usable Hessian, u32
    * - 0x07
      - ``JAC_SHIFT``
      - configuration
@@ -354,14 +355,16 @@ Registers of seoul_trk
        k = 7: ``Rc22``, ``tc0``. k = 8: ``tc1``, ``tc2``
 
 Camera ``c`` therefore lies at 0x10 to 0x18 for camera 0, 0x20 to 0x28 for
-camera 1, and so on. Unmapped addresses read 0 and ignore writes.
+camera 1, and so on. Unmapped addresses read 0 and ignore writes. Bits
+outside a register's fields are not stored and read 0.
 
 Configuration registers and the ``run`` and ``bist`` bits are written only
 while ``run`` is low and ``stopped`` is set (as seen in the ring domain);
 other writes to them are refused. Writing ``run = 0`` is always accepted,
-and a ``CONTROL`` write of ``bist = 1`` while ``run`` is set clears ``run``
-and refuses the BIST request. A write that sets both ``run`` and ``bist`` is
-refused, and so is ``run = 1`` while a BIST request is pending. Configuration
+and a ``CONTROL`` write of ``run = 0`` and ``bist = 1`` while ``run`` is set
+clears ``run`` and refuses the BIST request. A write that sets both ``run``
+and ``bist`` is refused whole, also while ``run`` is set, and so is
+``run = 1`` while a BIST request is pending. Configuration
 registers have no reset and keep their values through a ring reset, so
 software must write them all before the first ``run``.
 
