@@ -251,9 +251,9 @@ Register ring
 -------------
 
 The ring carries one byte a ``ring_clk`` cycle from ``ring_in`` through the
-top's node and then ``u_cam0`` to ``u_cam3`` to ``ring_out``. Idle is 0x00.
-A packet is six bytes: a header, a register address and four data bytes,
-least significant first.
+top's node and then ``u_cam0`` to ``u_cam3`` to ``ring_out``. Idle is 0x00,
+and a header is any non-zero byte. A packet is six bytes: a header, a
+register address and four data bytes, least significant first.
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +261,8 @@ least significant first.
    * - Header bits
      - Meaning
    * - 7:4
-     - operation: 0x1 read, 0x2 write; other non-zero codes pass every node
-       untouched
+     - operation, 0x1 read and 0x2 write. Every other code, 0 included,
+       passes every node untouched with its five bytes
    * - 3:0
      - hop count: 1 for the top, 2 to 5 for ``u_cam0`` to ``u_cam3``
 
