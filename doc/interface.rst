@@ -463,8 +463,9 @@ Conflicts and their outcome
    * - feature stream against tracking
      - ``camN_ready`` is low while the partition holds or tracks a frame
    * - record beats against the keyframe switch
-     - ``rec_ready`` is low while the store holds a complete keyframe, until
-       the switch has read it
+     - ``rec_ready`` falls in the cycle after the ``rec_last`` beat and rises
+       at the end of the switch. A beat taken in that cycle is held at the
+       port and stored after the switch
    * - a new keyframe against a frame in tracking
      - the switch waits for the end of the frame, and a frame waits for the
        end of a switch. When both could start, the switch goes first. The
