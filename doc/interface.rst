@@ -474,7 +474,10 @@ Conflicts and their outcome
      - BIST starts only while stopped, and then every ready is low, the
        downlink sends only BIST commands and configuration writes are
        refused. At the end the keyframe, frame and record store states are
-       cleared as by a core reset
+       cleared as by a core reset. A record beat held at the port when BIST
+       starts, or taken in its first cycle, reaches the cleared store after
+       BIST. BIST leaves ``degenerate``, ``FRAMES``, ``COST``, ``COUNT`` and
+       ``UPDATE_MAX`` as they are
    * - ``pose_ready`` held low
      - ``pose_data``, ``pose_tag`` and ``pose_valid`` hold. The next frame
        does not start until the pose register is empty
