@@ -414,12 +414,15 @@ All are read only, and writes are ignored.
      - 15:0 the longest interval between the first row reads of two
        consecutive iterations of one frame
 
-``quiet`` is set while the partition does not sample. ``SAMPLES`` (every
-pixel processed, valid or not), ``SAMPLE_CYCLES`` (from the first row read to
-the last accumulated sample) and ``ITERATION_MAX`` change only at the end of
-a sampling phase, at least 64 ``core_clk`` cycles after ``quiet`` falls, and
-are captured in the ring domain while ``quiet`` is set. ``ITERATION_MAX``
-starts a new chain of intervals with each held frame. ``BIST_FAIL`` is
+``quiet`` is set while the partition does not sample, and clear from a core
+reset until the cleared totals are committed, 64 ``core_clk`` cycles after
+the reset ends. ``SAMPLES`` (every pixel processed, valid or not), ``SAMPLE_CYCLES``
+(from the first row read to the last accumulated sample) and
+``ITERATION_MAX`` change only at the end of a sampling phase, at least 64
+``core_clk`` cycles after ``quiet`` falls, and are captured in the ring
+domain while ``quiet`` is set. ``ITERATION_MAX`` starts a new chain of
+intervals with each held frame. A start with ``n = 0`` lowers ``quiet`` as any start does and, reading
+no row, does not count for ``ITERATION_MAX``. ``BIST_FAIL`` is
 captured while ``bist_done`` is set and keeps the last result through a core
 reset. ``frame_dropped`` is cleared only by a core reset. BIST clears no
 counter.
@@ -548,5 +551,6 @@ ports are these:
        after it rises; beats held in a slice at that edge are lost
    * - ``quiet`` (partition ``STATUS`` bit 3)
      - the totals are committed, and ``quiet`` rises, at least 80
-       ``core_clk`` cycles after it falls (64 in release 1.1), so that a
-       sampling phase outlasts one ring read of ``STATUS``
+       ``core_clk`` cycles after it falls and 80 after a core reset (64 in
+       release 1.1), so that a sampling phase outlasts one ring read of
+       ``STATUS``
