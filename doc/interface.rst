@@ -212,7 +212,9 @@ A beat is taken by every partition whose valid is high.
 A start samples rows 0 to ``n - 1`` with the warp last written and returns
 one gradient message. It is taken only while the partition holds a frame,
 is not sampling and has sent its previous gradient message, and is ignored
-otherwise. A count above 512 is taken as 512. Warp beats that arrive while
+otherwise. A start that reaches ``dl_*`` within three cycles before the last
+beat of the previous gradient message leaves ``ul_*`` may be taken or
+ignored. A count above 512 is taken as 512. Warp beats that arrive while
 the partition samples are dropped, so the warp stays fixed from start to
 the gradient. A release drops the held frame, and the partition accepts the
 next frame; a release while sampling takes effect when sampling ends, and a
