@@ -523,8 +523,8 @@ reset, unmodified, because the nodes' parsers are held idle.
        whose header arrives in the first cycle after the release is parsed
        whole
 
-After ``core_rst_n`` rises, ``rec_ready`` rises in the third and each
-``camN_ready`` in the fourth ``core_clk`` cycle.
+After the reset, ``rec_ready`` rises at the third and each ``camN_ready``
+at the fourth rising edge of ``core_clk`` at which ``core_rst_n`` is high.
 
 Speed grade
 -----------
@@ -548,9 +548,8 @@ ports are these:
        the partition when BIST ends, where it discards through the next
        ``cam_last``
    * - every ready and ``pose_valid``
-     - reset behaviour as above: each falls at the third rising edge at which
-       ``core_rst_n`` is low, and ``camN_ready`` rises in the fourth cycle
-       after it rises; beats held in a slice at that edge are lost
+     - reset behaviour as above. Beats held in a slice at the third rising
+       edge of ``core_clk`` at which ``core_rst_n`` is low are lost
    * - ``quiet`` (partition ``STATUS`` bit 3)
      - the totals are committed, and ``quiet`` rises, at least 80
        ``core_clk`` cycles after it falls and 80 after a core reset (64 in

@@ -1126,11 +1126,11 @@ registers see ``camN_valid`` and the partition's ready. The slice adds one
 cycle between the pins and the partition, and is otherwise invisible at the
 ports:
 
-* It leaves reset with the partitions' extra stage (the top's ``core_rst_q``),
-  so ``camN_ready`` rises in the fourth ``core_clk`` cycle after
-  ``core_rst_n`` rises, and falls at the third rising edge at which
-  ``core_rst_n`` is low. Beats held in the slice at that edge are lost with
-  the partition's state.
+* It leaves reset with the partitions' extra stage (the top's ``core_rst_q``).
+  ``camN_ready`` falls at the third rising edge of ``core_clk`` at which
+  ``core_rst_n`` is low and rises at the fourth at which it is high. Beats
+  held in the slice when ``camN_ready`` falls are lost with the partition's
+  state.
 * The pin's ready is the slice's ready masked by a register that closes while
   the core enters reset, during BIST, and one cycle after the partition's own
   ready falls. A partition holding a frame therefore holds the pin, as before.
