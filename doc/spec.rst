@@ -572,7 +572,7 @@ Cycle budget
      - at most 640
    * - ``update_cycles``
      - from the top's receipt of the last uplink beat of an iteration to the
-       first downlink write of the next iteration
+       first downlink write of the next iteration of the same frame
      - at most 100
 
 The testbench sees only the ports, so it measures the figures from port
