@@ -423,6 +423,8 @@ When all four gradients of an iteration have arrived the top computes:
    delta_k = sat(S_k << sh_k, 18)    if sh_k >= 0
            = sat(S_k >> -sh_k, 18)   otherwise
 
+``JAC_SHIFT`` in ``sh_k`` is the value that quantized the active keyframe's
+rows at its switch, which a later configuration copy does not change.
 ``delta_0..2`` is the translation ``v`` in s18.14 metres and ``delta_3..5``
 the rotation ``w`` in s18.16 radians. The inverse update ``T <- T exp(-delta)``
 is composed into the rig pose to second order, and the rotation is
