@@ -178,10 +178,11 @@ BIST
 
 Write ``CONTROL.bist = 1`` while stopped. The block holds every ready low,
 tests its 34 SRAMs with March C- (about 20,500 ``core_clk`` cycles, set by
-the record SRAMs), and then sets ``STATUS.bist_done``. ``STATUS.bist_fail``
-tells whether any SRAM failed. The top's ``BIST_FAIL`` register names its
-failing record SRAMs, and each partition's ``BIST_FAIL`` register (hops 2 to
-5) its failing banks. BIST clears the keyframe and the frames, so a keyframe
+the record SRAMs), and then sets ``STATUS.bist_done``. Poll ``STATUS`` until
+``bist_done`` is set, and take ``bist_fail`` from that read to tell whether
+any SRAM failed. The top's ``BIST_FAIL`` register names its failing record
+SRAMs, and each partition's ``BIST_FAIL`` register (hops 2 to 5) its failing
+banks. BIST clears the keyframe and the frames, so a keyframe
 must be sent again afterwards.
 
 Scan

@@ -376,14 +376,21 @@ polls it after clearing ``run`` and before it writes configuration, starts
 BIST or sets ``run`` again.
 
 Registers marked held are captured in the ring domain only while
-``stopped`` is set, so they show the state at the last stop. ``STATUS`` bits
-1 to 7 are synchronized levels. ``keyframe_rejected`` and
-``frame_realigned`` stay set until a core reset, ``degenerate`` until the
-next keyframe switch or core reset, ``bist_done`` and ``bist_fail`` until the
-next BIST or core reset. ``bist_fail`` is set when any SRAM of the top or of
-a partition failed. The held data, every field of ``FRAMES`` with the active tag
-included, is cleared 64 ``core_clk`` cycles after a core reset, before ``stopped`` rises, so the ring never captures it while it
-changes. ``UPDATE_MAX`` saturates at 32,768.
+``stopped`` is set (``BIST_FAIL`` also while ``bist_done`` is set), so they
+show the state at the last stop. ``STATUS`` bits 1 to 7 are synchronized
+levels. ``keyframe_rejected`` and ``frame_realigned`` stay set until a core
+reset, ``degenerate`` until the next keyframe switch or core reset, and
+``bist_done`` until the next BIST or core reset. The held data, every field
+of ``FRAMES`` with the active tag included, is cleared 64 ``core_clk`` cycles
+after a core reset, before ``stopped`` rises, so the ring never captures it
+while it changes. ``UPDATE_MAX`` saturates at 32,768.
+
+In a read of ``STATUS`` that shows ``bist_done``, ``bist_fail`` is the result
+of that BIST, set when any SRAM of the top or of a partition failed. Once
+``CONTROL.bist`` reads 0 after a request, ``STATUS`` no longer shows the
+previous BIST's ``bist_done``. ``bist_busy`` stays set until after
+``bist_done`` is set, so every read at the end of BIST shows at least one of
+them.
 
 Registers of trk_cam
 ~~~~~~~~~~~~~~~~~~~~

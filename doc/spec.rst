@@ -625,9 +625,12 @@ asynchronous at the pins, synchronized by two flip-flops in their own domain
 at the top and registered once more in each partition.
 
 Registers live in the ring domain. The core copies them when it leaves the
-stopped state, and returns status as synchronized levels, with multi-bit
-status captured in the ring domain only while the synchronized ``stopped``
-level is set (the core changes that data only while it is not stopped).
+stopped state and returns status as synchronized levels. The ring side takes
+``bist_fail`` as the synchronized ``bist_done`` rises and shows the two
+together. Multi-bit status is captured in the ring domain only while the
+synchronized ``stopped`` level is set, and the BIST result also while
+``bist_done`` is set (the core changes that data only while its level is
+clear).
 
 .. list-table::
    :header-rows: 1
