@@ -423,17 +423,19 @@ All are read only, and writes are ignored.
      - 15:0 the longest interval between the first row reads of two
        consecutive iterations of one frame
 
-``quiet`` is set while the partition does not sample, and clear from a core
-reset until the cleared totals are committed, 64 ``core_clk`` cycles after
-the reset ends. ``SAMPLES`` (every pixel processed, valid or not), ``SAMPLE_CYCLES``
-(from the first row read to the last accumulated sample) and
-``ITERATION_MAX`` change only at the end of a sampling phase, at least 64
-``core_clk`` cycles after ``quiet`` falls, and are captured in the ring
-domain while ``quiet`` is set. ``ITERATION_MAX`` starts a new chain of
-intervals with each held frame. A start with ``n = 0`` lowers ``quiet`` as any start does and, reading
-no row, does not count for ``ITERATION_MAX``. ``BIST_FAIL`` is
-captured while ``bist_done`` is set and keeps the last result through a core
-reset. ``frame_dropped`` is cleared only by a core reset. BIST clears no
+``quiet`` is set while the partition does not sample. ``SAMPLES`` (every
+pixel processed, valid or not), ``SAMPLE_CYCLES`` (from the first row read to
+the last accumulated sample) and ``ITERATION_MAX`` change only at the end of
+a sampling phase, at least 64 ``core_clk`` cycles after ``quiet`` falls, and
+are captured in the ring domain while ``quiet`` is set. A core reset clears
+``quiet`` and counts as the end of a sampling phase. The three registers keep
+their values through the reset, and the cleared totals are committed, with
+``quiet`` set again, 64 ``core_clk`` cycles after the reset ends. A start
+with ``n = 0`` lowers ``quiet`` as any start does and, reading no row, does
+not count for ``ITERATION_MAX``. ``ITERATION_MAX`` starts a new chain of
+intervals with each held frame. ``BIST_FAIL`` is loaded only as BIST ends,
+is captured while ``bist_done`` is set and keeps the last result through a
+core reset. ``frame_dropped`` is cleared only by a core reset. BIST clears no
 counter.
 
 Measured figures
@@ -519,10 +521,13 @@ reset, unmodified, because the nodes' parsers are held idle.
      - Outcome
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - keyframe, frames, record store, pose register, BIST and counters
-       cleared; the store waits for a header beat and each partition discards
-       through its next ``cam_last``; with ``run`` still set the core copies
-       the configuration again and resumes
+     - keyframe, frames, record store, pose register and BIST cleared. The
+       held registers and the partition's counters take their cleared values
+       later, as Registers of seoul_trk and Registers of trk_cam give, and
+       the partition's ``BIST_FAIL`` keeps its value. The store waits for a
+       header beat and each partition discards through its next
+       ``cam_last``. With ``run`` still set the core copies the configuration
+       again and resumes
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles, ``ring_in`` idle
      - ``run`` and the BIST request cleared; the core finishes its frame and
