@@ -212,7 +212,9 @@ A beat is taken by every partition whose valid is high.
 A start samples rows 0 to ``n - 1`` with the warp last written and returns
 one gradient message. It is taken only while the partition holds a frame,
 is not sampling and has sent its previous gradient message, and is ignored
-otherwise. A count above 512 is taken as 512. Warp beats that arrive while
+otherwise. A start that reaches ``dl_*`` within three cycles before the last
+beat of the previous gradient message leaves ``ul_*`` may be taken or
+ignored. A count above 512 is taken as 512. Warp beats that arrive while
 the partition samples are dropped, so the warp stays fixed from start to
 the gradient. A release drops the held frame, and the partition accepts the
 next frame; a release while sampling takes effect when sampling ends, and a
@@ -251,9 +253,9 @@ Register ring
 -------------
 
 The ring carries one byte a ``ring_clk`` cycle from ``ring_in`` through the
-top's node and then ``u_cam0`` to ``u_cam3`` to ``ring_out``. Idle is 0x00.
-A packet is six bytes: a header, a register address and four data bytes,
-least significant first.
+top's node and then ``u_cam0`` to ``u_cam3`` to ``ring_out``. Idle is 0x00,
+and a header is any non-zero byte. A packet is six bytes: a header, a
+register address and four data bytes, least significant first.
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +263,8 @@ least significant first.
    * - Header bits
      - Meaning
    * - 7:4
-     - operation: 0x1 read, 0x2 write; other non-zero codes pass every node
-       untouched
+     - operation, 0x1 read and 0x2 write. Every other code, 0 included,
+       passes every node untouched with its five bytes
    * - 3:0
      - hop count: 1 for the top, 2 to 5 for ``u_cam0`` to ``u_cam3``
 
@@ -295,8 +297,9 @@ Registers of seoul_trk
    * - 0x01
      - ``CONTROL``
      - read, write
-     - 0 ``run``; 1 ``bist`` (write 1 to request BIST; reads 1 until the core
-       has taken the request)
+     - 0 ``run``, 1 ``bist``. Writing 1 to ``bist`` requests BIST, and
+       writing 0 does not withdraw a request. ``bist`` reads 1 until the core
+       has taken the request
    * - 0x02
      - ``STATUS``
      - read
@@ -314,11 +317,11 @@ Registers of seoul_trk
    * - 0x05
      - ``DAMPING``
      - configuration
-     - 31:0 added to each Hessian diagonal element
+     - 31:0 added to each Hessian diagonal element, u32
    * - 0x06
      - ``PIVOT_FLOOR``
      - configuration
-     - 31:0 smallest pivot of a usable Hessian
+     - 31:0 smallest pivot of a usable Hessian, u32
    * - 0x07
      - ``JAC_SHIFT``
      - configuration
@@ -354,14 +357,16 @@ Registers of seoul_trk
        k = 7: ``Rc22``, ``tc0``. k = 8: ``tc1``, ``tc2``
 
 Camera ``c`` therefore lies at 0x10 to 0x18 for camera 0, 0x20 to 0x28 for
-camera 1, and so on. Unmapped addresses read 0 and ignore writes.
+camera 1, and so on. Unmapped addresses read 0 and ignore writes. Bits
+outside a register's fields are not stored and read 0.
 
 Configuration registers and the ``run`` and ``bist`` bits are written only
 while ``run`` is low and ``stopped`` is set (as seen in the ring domain);
 other writes to them are refused. Writing ``run = 0`` is always accepted,
-and a ``CONTROL`` write of ``bist = 1`` while ``run`` is set clears ``run``
-and refuses the BIST request. A write that sets both ``run`` and ``bist`` is
-refused, and so is ``run = 1`` while a BIST request is pending. Configuration
+and a ``CONTROL`` write of ``run = 0`` and ``bist = 1`` while ``run`` is set
+clears ``run`` and refuses the BIST request. A write that sets both ``run``
+and ``bist`` is refused whole, also while ``run`` is set, and so is
+``run = 1`` while a BIST request is pending. Configuration
 registers have no reset and keep their values through a ring reset, so
 software must write them all before the first ``run``.
 
@@ -371,14 +376,21 @@ polls it after clearing ``run`` and before it writes configuration, starts
 BIST or sets ``run`` again.
 
 Registers marked held are captured in the ring domain only while
-``stopped`` is set, so they show the state at the last stop. ``STATUS`` bits
-1 to 7 are synchronized levels. ``keyframe_rejected`` and
-``frame_realigned`` stay set until a core reset, ``degenerate`` until the
-next keyframe switch or core reset, ``bist_done`` and ``bist_fail`` until the
-next BIST or core reset. ``bist_fail`` is set when any SRAM of the top or of
-a partition failed. The held data, every field of ``FRAMES`` with the active tag
-included, is cleared 64 ``core_clk`` cycles after a core reset, before ``stopped`` rises, so the ring never captures it while it
-changes. ``UPDATE_MAX`` saturates at 32,768.
+``stopped`` is set (``BIST_FAIL`` also while ``bist_done`` is set), so they
+show the state at the last stop. ``STATUS`` bits 1 to 7 are synchronized
+levels. ``keyframe_rejected`` and ``frame_realigned`` stay set until a core
+reset, ``degenerate`` until the next keyframe switch or core reset, and
+``bist_done`` until the next BIST or core reset. The held data, every field
+of ``FRAMES`` with the active tag included, is cleared 64 ``core_clk`` cycles
+after a core reset, before ``stopped`` rises, so the ring never captures it
+while it changes. ``UPDATE_MAX`` saturates at 32,768.
+
+In a read of ``STATUS`` that shows ``bist_done``, ``bist_fail`` is the result
+of that BIST, set when any SRAM of the top or of a partition failed. Once
+``CONTROL.bist`` reads 0 after a request, ``STATUS`` no longer shows the
+previous BIST's ``bist_done``. ``bist_busy`` stays set until after
+``bist_done`` is set, so every read at the end of BIST shows at least one of
+them.
 
 Registers of trk_cam
 ~~~~~~~~~~~~~~~~~~~~
@@ -415,10 +427,15 @@ All are read only, and writes are ignored.
 pixel processed, valid or not), ``SAMPLE_CYCLES`` (from the first row read to
 the last accumulated sample) and ``ITERATION_MAX`` change only at the end of
 a sampling phase, at least 64 ``core_clk`` cycles after ``quiet`` falls, and
-are captured in the ring domain while ``quiet`` is set. ``ITERATION_MAX``
-starts a new chain of intervals with each held frame. ``BIST_FAIL`` is
-captured while ``bist_done`` is set and keeps the last result through a core
-reset. ``frame_dropped`` is cleared only by a core reset. BIST clears no
+are captured in the ring domain while ``quiet`` is set. A core reset clears
+``quiet`` and counts as the end of a sampling phase. The three registers keep
+their values through the reset, and the cleared totals are committed, with
+``quiet`` set again, 64 ``core_clk`` cycles after the reset ends. A start
+with ``n = 0`` lowers ``quiet`` as any start does and, reading no row, does
+not count for ``ITERATION_MAX``. ``ITERATION_MAX`` starts a new chain of
+intervals with each held frame. ``BIST_FAIL`` is loaded only as BIST ends,
+is captured while ``bist_done`` is set and keeps the last result through a
+core reset. ``frame_dropped`` is cleared only by a core reset. BIST clears no
 counter.
 
 Measured figures
@@ -460,8 +477,9 @@ Conflicts and their outcome
    * - feature stream against tracking
      - ``camN_ready`` is low while the partition holds or tracks a frame
    * - record beats against the keyframe switch
-     - ``rec_ready`` is low while the store holds a complete keyframe, until
-       the switch has read it
+     - ``rec_ready`` falls in the cycle after the ``rec_last`` beat and rises
+       at the end of the switch. A beat taken in that cycle is held at the
+       port and stored after the switch
    * - a new keyframe against a frame in tracking
      - the switch waits for the end of the frame, and a frame waits for the
        end of a switch. When both could start, the switch goes first. The
@@ -470,12 +488,17 @@ Conflicts and their outcome
      - BIST starts only while stopped, and then every ready is low, the
        downlink sends only BIST commands and configuration writes are
        refused. At the end the keyframe, frame and record store states are
-       cleared as by a core reset
+       cleared as by a core reset. A record beat held at the port when BIST
+       starts, or taken in its first cycle, reaches the cleared store after
+       BIST. BIST leaves ``degenerate``, ``FRAMES``, ``COST``, ``COUNT`` and
+       ``UPDATE_MAX`` as they are
    * - ``pose_ready`` held low
      - ``pose_data``, ``pose_tag`` and ``pose_valid`` hold. The next frame
        does not start until the pose register is empty
    * - frames of different numbers held
-     - every partition with an older frame is released and loads the next
+     - every partition with an older frame is released and loads the next,
+       and every partition when no held frame is older than another
+       (``doc/spec.rst``, Frame synchronization)
 
 Resets
 ------
@@ -498,10 +521,13 @@ reset, unmodified, because the nodes' parsers are held idle.
      - Outcome
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - keyframe, frames, record store, pose register, BIST and counters
-       cleared; the store waits for a header beat and each partition discards
-       through its next ``cam_last``; with ``run`` still set the core copies
-       the configuration again and resumes
+     - keyframe, frames, record store, pose register and BIST cleared. The
+       held registers and the partition's counters take their cleared values
+       later, as Registers of seoul_trk and Registers of trk_cam give, and
+       the partition's ``BIST_FAIL`` keeps its value. The store waits for a
+       header beat and each partition discards through its next
+       ``cam_last``. With ``run`` still set the core copies the configuration
+       again and resumes
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles, ``ring_in`` idle
      - ``run`` and the BIST request cleared; the core finishes its frame and
@@ -509,8 +535,8 @@ reset, unmodified, because the nodes' parsers are held idle.
        whose header arrives in the first cycle after the release is parsed
        whole
 
-After ``core_rst_n`` rises, ``rec_ready`` rises in the third and each
-``camN_ready`` in the fourth ``core_clk`` cycle.
+After the reset, ``rec_ready`` rises at the third and each ``camN_ready``
+at the fourth rising edge of ``core_clk`` at which ``core_rst_n`` is high.
 
 Speed grade
 -----------
@@ -534,10 +560,10 @@ ports are these:
        the partition when BIST ends, where it discards through the next
        ``cam_last``
    * - every ready and ``pose_valid``
-     - reset behaviour as above: each falls at the third rising edge at which
-       ``core_rst_n`` is low, and ``camN_ready`` rises in the fourth cycle
-       after it rises; beats held in a slice at that edge are lost
+     - reset behaviour as above. Beats held in a slice at the third rising
+       edge of ``core_clk`` at which ``core_rst_n`` is low are lost
    * - ``quiet`` (partition ``STATUS`` bit 3)
      - the totals are committed, and ``quiet`` rises, at least 80
-       ``core_clk`` cycles after it falls (64 in release 1.1), so that a
-       sampling phase outlasts one ring read of ``STATUS``
+       ``core_clk`` cycles after it falls and 80 after a core reset (64 in
+       release 1.1), so that a sampling phase outlasts one ring read of
+       ``STATUS``

@@ -52,13 +52,16 @@ Frame synchronization
 All four maps of a tracked frame must come from the same instant. When all
 four partitions hold frames and their numbers differ, the top releases every
 partition whose frame is older than any other frame held, and those
-partitions load their next frame. Frame numbers are compared modulo 256:
-frame ``f`` is older than ``g`` when ``(g - f) mod 256`` lies between 1 and
-128. Of two different numbers at least one is then older, so a release always
-follows, and numbers 128 apart release both. A dropped frame or a reset
-therefore costs at most the frames needed to realign the streams.
-Realignment takes place whenever all four partitions hold frames. Frames of
-equal number wait while no keyframe is active or ``run`` is low.
+partitions load their next frame. Frame numbers are compared modulo 256.
+Frame ``f`` is older than ``g`` when ``(g - f) mod 256`` lies between 1 and
+127, and when the numbers differ but no held frame is older than another,
+every partition is released. The sources must give the frames of one instant
+the same number on every camera. A dropped frame or a reset then leaves every
+held number within 127 after the oldest, and realignment costs at most the
+frames needed to bring the streams level. Held numbers that do not lie within
+127 after one of them are not realigned. Realignment takes place whenever all
+four partitions hold frames. Frames of equal number wait while no keyframe is
+active or ``run`` is low.
 
 A partition discards beats through the next ``cam_last`` after a reset, so
 the first frame after power-up is discarded unless the source begins with a
@@ -73,9 +76,9 @@ each camera. After a core reset or a BIST run the record store drops beats
 until the next header beat. A sequence of any other form (a fourth header
 beat, a record after fewer than three header beats, a header beat among the
 records, ``rec_last`` on a header beat, a 513th record of one camera) is
-rejected: the store drops beats through the next ``rec_last`` and then waits
-for a header beat. A rejected keyframe sets the sticky ``keyframe_rejected``
-status bit.
+rejected. The store then drops beats through the next ``rec_last``, the
+rejected beat's own included, and waits for a header beat, dropping other
+beats. A rejected keyframe sets the sticky ``keyframe_rejected`` status bit.
 
 Feature frames
 ~~~~~~~~~~~~~~
@@ -420,6 +423,8 @@ When all four gradients of an iteration have arrived the top computes:
    delta_k = sat(S_k << sh_k, 18)    if sh_k >= 0
            = sat(S_k >> -sh_k, 18)   otherwise
 
+``JAC_SHIFT`` in ``sh_k`` is the value that quantized the active keyframe's
+rows at its switch, which a later configuration copy does not change.
 ``delta_0..2`` is the translation ``v`` in s18.14 metres and ``delta_3..5``
 the rotation ``w`` in s18.16 radians. The inverse update ``T <- T exp(-delta)``
 is composed into the rig pose to second order, and the rotation is
@@ -569,7 +574,7 @@ Cycle budget
      - at most 640
    * - ``update_cycles``
      - from the top's receipt of the last uplink beat of an iteration to the
-       first downlink write of the next iteration
+       first downlink write of the next iteration of the same frame
      - at most 100
 
 The testbench sees only the ports, so it measures the figures from port
@@ -620,9 +625,12 @@ asynchronous at the pins, synchronized by two flip-flops in their own domain
 at the top and registered once more in each partition.
 
 Registers live in the ring domain. The core copies them when it leaves the
-stopped state, and returns status as synchronized levels, with multi-bit
-status captured in the ring domain only while the synchronized ``stopped``
-level is set (the core changes that data only while it is not stopped).
+stopped state and returns status as synchronized levels. The ring side takes
+``bist_fail`` as the synchronized ``bist_done`` rises and shows the two
+together. Multi-bit status is captured in the ring domain only while the
+synchronized ``stopped`` level is set, and the BIST result also while
+``bist_done`` is set (the core changes that data only while its level is
+clear).
 
 .. list-table::
    :header-rows: 1
@@ -1123,11 +1131,11 @@ registers see ``camN_valid`` and the partition's ready. The slice adds one
 cycle between the pins and the partition, and is otherwise invisible at the
 ports:
 
-* It leaves reset with the partitions' extra stage (the top's ``core_rst_q``),
-  so ``camN_ready`` rises in the fourth ``core_clk`` cycle after
-  ``core_rst_n`` rises, and falls at the third rising edge at which
-  ``core_rst_n`` is low. Beats held in the slice at that edge are lost with
-  the partition's state.
+* It leaves reset with the partitions' extra stage (the top's ``core_rst_q``).
+  ``camN_ready`` falls at the third rising edge of ``core_clk`` at which
+  ``core_rst_n`` is low and rises at the fourth at which it is high. Beats
+  held in the slice when ``camN_ready`` falls are lost with the partition's
+  state.
 * The pin's ready is the slice's ready masked by a register that closes while
   the core enters reset, during BIST, and one cycle after the partition's own
   ready falls. A partition holding a frame therefore holds the pin, as before.
