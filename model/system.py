@@ -340,7 +340,7 @@ class Tracker:
             partition.rows = camera_rows
         self.keyframe = dict(tag=tag, mantissas=mantissas, exponents=exponents,
                              degenerate=inverse is None, counts=[len(r) for r in rows],
-                             hessian=damped)
+                             hessian=damped, jac_shift=self.jac_shift)
         self.rotation, self.translation = tm.pose_from_header(header)
         self.store.clear()
         self.trace.append(f"switch tag {tag:02x} records {self.keyframe['counts']} "
@@ -362,8 +362,9 @@ class Tracker:
                 cost += partial_cost
                 count += partial_count
                 valid.append(partial_count)
+            # Take the keyframe's JAC_SHIFT, because its rows and inverse were quantized with it.
             step = tm.update(gradients, self.keyframe["mantissas"], self.keyframe["exponents"],
-                             self.jac_shift)
+                             self.keyframe["jac_shift"])
             self.rotation, self.translation = tm.compose(self.rotation, self.translation,
                                                          step["delta"])
             self.cost = min(cost, COST_LIMIT)
