@@ -2054,6 +2054,68 @@ module tb_seoul_trk;
     wait_until(UNTIL_POSES, expect_count, 20000);
   endtask
 
+  // JAC_SHIFT rewritten between frames tracked against one keyframe
+  task automatic run_jac_shift();
+    set_run(1'b1);
+    expect_poses(0, expect_count);
+    send_keyframe("kf0.hex");
+    wait_switch();
+    for (int f = 0; f < 4; f++) begin
+      start_frame(f, f);
+    end
+    wait_until(UNTIL_POSES, 4, 40000);
+    wait_until(UNTIL_STREAMS, 0, 1000);
+
+    set_run(1'b0);
+    write_configuration("ring1.hex");
+    set_run(1'b1);
+    expect_status(KEYFRAME_ACTIVE, 1'b1, "keyframe_active after JAC_SHIFT was written again");
+
+    // the rig swings back through pool frames 4, 5, 6, 5, 4 and 3
+    for (int f = 0; f < 6; f++) begin
+      start_frame((f < 3) ? 4 + f : 8 - f, 4 + f);
+    end
+    wait_until(UNTIL_POSES, expect_count, 60000);
+    wait_until(UNTIL_STREAMS, 0, 1000);
+  endtask
+
+  // BIST results across a core reset of the shortest length, with ring_rst_n high
+  task automatic run_bist_reset();
+    poll_stopped();
+    ring_write(NODE_TOP, REG_CONTROL, 32'h2);
+    poll_status(BIST_DONE, 1'b1, 4000, "bist_done");
+    bist_requested = 1'b0;
+    bist_failed = (record_fail_expected != 2'b00);
+    for (int c = 0; c < 4; c++) begin
+      bist_failed |= (bank_fail_expected[c] != 8'h00);
+    end
+    expect_register(NODE_TOP, REG_STATUS, {26'h0, bist_failed, 5'h11}, 32'hFB, "STATUS after BIST");
+    expect_register(NODE_TOP, REG_BIST_FAIL, {30'h0, record_fail_expected}, 32'h3, "BIST_FAIL after BIST");
+    for (int c = 0; c < 4; c++) begin
+      expect_register(c + 2, CAM_REG_STATUS, 32'h2, 32'h3, "STATUS after BIST");
+      expect_register(c + 2, CAM_REG_BIST_FAIL, {24'h0, bank_fail_expected[c]}, 32'hFF, "BIST_FAIL after BIST");
+    end
+
+    // the top's results are cleared with the held data, each partition's BIST_FAIL is kept
+    apply_reset(RESET_CORE, 1'b0);
+    poll_stopped();
+    expect_cleared("after a core reset that follows BIST");
+    for (int c = 0; c < 4; c++) begin
+      expect_register(c + 2, CAM_REG_STATUS, 32'h0, 32'h3, "STATUS after a core reset that follows BIST");
+      expect_register(c + 2, CAM_REG_BIST_FAIL, {24'h0, bank_fail_expected[c]}, 32'hFF,
+                      "BIST_FAIL after a core reset that follows BIST");
+    end
+
+    flush_streams();
+    wait_until(UNTIL_STREAMS, 0, 1000);
+    expect_poses(0, expect_count);
+    set_run(1'b1);
+    send_keyframe("kf0.hex");
+    wait_switch();
+    send_frame(0, 0);
+    wait_until(UNTIL_POSES, expect_count, 20000);
+  endtask
+
   // a keyframe taken from cut parts would be active once its switch had time to end
   task automatic expect_no_keyframe(input string what);
     wait_core(SWITCH_CYCLES_PER_RECORD * record_count + 1000);
@@ -2594,6 +2656,8 @@ module tb_seoul_trk;
       "frames": run_frames();
       "pose_stall": run_pose_stall();
       "conflicts": run_conflicts();
+      "jac_shift": run_jac_shift();
+      "bist_reset": run_bist_reset();
       "reset_core": reset_sequence(RESET_CORE);
       "reset_ring": run_reset_ring();
       "reset_both": reset_sequence(RESET_BOTH);
