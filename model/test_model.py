@@ -362,6 +362,23 @@ class Plausibility(unittest.TestCase):
         self.assertLess(final[1], start[1] / 4)
         self.assertLess(driver.tracker.largest_jr, 1 << 13)
 
+    def test_update_keeps_the_switch_shift(self):
+        pool = gen_cases.Pool()
+        poses = []
+        for later in (0, 3):
+            driver = gen_cases.Driver("shift", pool)
+            driver.configure(**gen_cases.STANDARD)
+            keyframe = driver.add_keyframe(gen_cases.Keyframe(scene.pose(), scene.pose(), 0x02,
+                                                              [64] * 4, 6))
+            driver.control(1)
+            driver.send_keyframe(keyframe)
+            driver.control(0)
+            driver.write(system.JAC_SHIFT, later)
+            driver.control(1)
+            driver.frames(driver.good(0, 0))
+            poses.append(driver.tracker.poses)
+        self.assertEqual(poses[0], poses[1])
+
     def test_rotation_drift(self):
         run = drift.track(drift.path(3, 1))
         rows = drift.replay(run["header"], run["deltas"], run["poses"])
