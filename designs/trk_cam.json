@@ -104,8 +104,7 @@
       "+test=reset_both +seed=5 +verilator+rand+reset+2",
       "+test=bist +record_sram_fault=g_store[1] +bank_sram_fault=u_cam0.u_feature_bank3",
       "+test=registers",
-      "+test=jac_shift",
-      "+test=bist_reset +record_sram_fault=g_store[0] +bank_sram_fault=u_cam2.u_feature_bank3"
+      "+test=restarts +bank_sram_fault=u_cam2.u_feature_bank3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -641,41 +641,6 @@ order in which samples complete. {ending(driver)}
     return driver, readme
 
 
-def run_jac_shift(pool):
-    driver = Driver("jac_shift", pool)
-    driver.configure(**dict(STANDARD, iterations=4))
-    keyframe = driver.add_keyframe(Keyframe(BASE, BASE, 0x68, [512] * 4, 1300))
-    driver.control(1)
-    driver.send_keyframe(keyframe)
-    for number in range(4):
-        driver.frames(driver.good(number, number))
-    driver.control(0)
-    driver.rings.append([])
-    driver.write(system.JAC_SHIFT, 3)
-    driver.control(1)
-    swing = [4, 5, 6, 5, 4, 3]
-    for number, index in enumerate(swing, start=4):
-        driver.frames(driver.good(index, number))
-    driver.final_status()
-    if driver.tracker.keyframe["jac_shift"] != 0 or driver.tracker.jac_shift != 3:
-        raise AssertionError("jac_shift: the keyframe's shift and the live shift are not 0 and 3")
-    readme = f"""
-The jac_shift run checks that the update keeps the unit of the keyframe that
-it tracks against when JAC_SHIFT changes after the switch. ring.hex sets
-ITERATIONS to 4 and JAC_SHIFT to 0. The bench sets run, sends kf0.hex (tag
-0x68 at the identity pose, 512 records a camera, 384 of them on level 0,
-cameras interleaved) and waits for the switch, which quantizes the rows with
-JAC_SHIFT = 0. It streams pool frames 0 to 3 with frame numbers 0 to 3, a rig
-swing of 0.59 degrees a frame. After the fourth pose it clears run, polls
-STATUS until stopped is set, writes ring1.hex (JAC_SHIFT = 3) and sets run
-again. The keyframe stays active, and pool frames 4, 5, 6, 5, 4 and 3 follow
-with numbers 4 to 9, so the rig swings back. Every update against tag 0x68
-takes JAC_SHIFT = 0 in sh_k, the value of the switch, so the poses of frames 4
-to 9 are as close to the rig pose as those before the change. {ending(driver)}
-"""
-    return driver, readme
-
-
 def reset_phases(driver, keyframe, kind):
     """The cut keyframe, switch, frame and iteration of a reset run, none of which gives a pose."""
     tracker = driver.tracker
@@ -853,38 +818,6 @@ set at the end.
     return driver, readme
 
 
-def run_bist_reset(pool):
-    driver = Driver("bist_reset", pool)
-    driver.configure(**STANDARD)
-    keyframe = driver.add_keyframe(Keyframe(BASE, BASE, 0xA8, [64] * 4, 1400))
-    driver.control(2)
-    driver.tracker.reset_core()
-    driver.flush()
-    driver.control(1)
-    driver.send_keyframe(keyframe)
-    driver.frames(driver.good(0, 0))
-    driver.final_status()
-    readme = f"""
-The bist_reset run checks which BIST results a core reset keeps. Once
-stopped is set after bring-up, with run low, the bench writes CONTROL = 2 and
-polls STATUS until bist_done is set. It reads STATUS and BIST_FAIL of the top
-and STATUS and BIST_FAIL of every partition. It then holds core_rst_n low for
-8 core_clk cycles, with ring_rst_n high throughout, and polls STATUS until
-stopped is set again. STATUS then reads 0x01 (bist_done and bist_fail are
-cleared by the core reset), the top's BIST_FAIL and the other held registers
-read 0, and every partition has bist_busy and bist_done clear, while each
-partition's BIST_FAIL still reads the result of the BIST. These are the
-results with fault-free SRAMs. Where the bench makes an SRAM fail,
-STATUS.bist_fail and the bit of a failing record SRAM in the top's BIST_FAIL
-are set before the reset only, and the bit of a failing bank in its
-partition's BIST_FAIL before and after it. The bench then sends one
-beat with camN_last on every camera, sets run, sends kf0.hex (tag 0xA8, 64
-records a camera), waits for the switch and streams pool frame 0 with number
-0, tracked from the header pose. {ending(driver)}
-"""
-    return driver, readme
-
-
 def run_registers(pool):
     driver = Driver("registers", pool)
     driver.configure(**STANDARD)
@@ -910,9 +843,61 @@ with frame number 0. {ending(driver)}
     return driver, readme
 
 
+def run_restarts(pool):
+    driver = Driver("restarts", pool)
+    driver.configure(**dict(STANDARD, iterations=4))
+    keyframe = driver.add_keyframe(Keyframe(BASE, BASE, 0x68, [512] * 4, 1300))
+    driver.control(2)
+    driver.tracker.reset_core()
+    driver.flush()
+    driver.control(1)
+    driver.send_keyframe(keyframe)
+    for number in range(4):
+        driver.frames(driver.good(number, number))
+    driver.control(0)
+    driver.rings.append([])
+    driver.write(system.JAC_SHIFT, 3)
+    driver.control(1)
+    for number, index in enumerate([4, 5, 6, 5, 4, 3], start=4):
+        driver.frames(driver.good(index, number))
+    driver.final_status()
+    if driver.tracker.keyframe["jac_shift"] != 0 or driver.tracker.jac_shift != 3:
+        raise AssertionError("restarts: the keyframe's JAC_SHIFT and the live one are not 0 and 3")
+    readme = f"""
+The restarts run checks what a core reset after BIST keeps, and that the
+update keeps the unit of the active keyframe when JAC_SHIFT changes after its
+switch. ring.hex sets ITERATIONS to 4 and JAC_SHIFT to 0.
+
+Once stopped is set after bring-up, with run low, the bench writes CONTROL =
+2, polls STATUS until bist_done is set and reads STATUS and BIST_FAIL of the
+top and of every partition. It then holds core_rst_n low for 8 core_clk
+cycles, with ring_rst_n high throughout, and polls STATUS until stopped is
+set again. STATUS then reads 0x01, because a core reset clears bist_done and
+bist_fail. The top's BIST_FAIL and the other held registers read 0, and every
+partition has bist_busy and bist_done clear, while each partition's
+BIST_FAIL still reads the result of the BIST. These are the results with
+fault-free SRAMs. Where the bench makes a bank fail, STATUS.bist_fail is set
+before the reset only, and the bank's bit in its partition's BIST_FAIL before
+and after it.
+
+The bench then sends one beat with camN_last on every camera, sets run,
+sends kf0.hex (tag 0x68 at the identity pose, 512 records a camera, 384 of
+them on level 0, cameras interleaved) and waits for the switch, which
+quantizes the rows with JAC_SHIFT = 0. It streams pool frames 0 to 3 with
+frame numbers 0 to 3, a rig swing of 0.59 degrees a frame. After the fourth
+pose it clears run, polls STATUS until stopped is set, writes ring1.hex
+(JAC_SHIFT = 3) and sets run again. The keyframe stays active, and pool
+frames 4, 5, 6, 5, 4 and 3 follow with numbers 4 to 9, so the rig swings
+back. Every update against tag 0x68 takes JAC_SHIFT = 0 in sh_k, the value
+at the switch, so the poses of frames 4 to 9 are as close to the rig pose as
+those before the change. {ending(driver)}
+"""
+    return driver, readme
+
+
 RUNS = [run_workload, run_keyframes, run_small_keyframes, run_frames, run_pose_stall,
         run_conflicts, run_reset_core, run_reset_ring, run_reset_both, run_bist, run_registers,
-        run_jac_shift, run_bist_reset]
+        run_restarts]
 
 COMMON = """
 These folders hold the top-level test cases of seoul_trk. Every value is one

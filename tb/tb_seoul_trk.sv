@@ -2054,33 +2054,8 @@ module tb_seoul_trk;
     wait_until(UNTIL_POSES, expect_count, 20000);
   endtask
 
-  // JAC_SHIFT rewritten between frames tracked against one keyframe
-  task automatic run_jac_shift();
-    set_run(1'b1);
-    expect_poses(0, expect_count);
-    send_keyframe("kf0.hex");
-    wait_switch();
-    for (int f = 0; f < 4; f++) begin
-      start_frame(f, f);
-    end
-    wait_until(UNTIL_POSES, 4, 40000);
-    wait_until(UNTIL_STREAMS, 0, 1000);
-
-    set_run(1'b0);
-    write_configuration("ring1.hex");
-    set_run(1'b1);
-    expect_status(KEYFRAME_ACTIVE, 1'b1, "keyframe_active after JAC_SHIFT was written again");
-
-    // the rig swings back through pool frames 4, 5, 6, 5, 4 and 3
-    for (int f = 0; f < 6; f++) begin
-      start_frame((f < 3) ? 4 + f : 8 - f, 4 + f);
-    end
-    wait_until(UNTIL_POSES, expect_count, 60000);
-    wait_until(UNTIL_STREAMS, 0, 1000);
-  endtask
-
   // BIST results across a core reset of the shortest length, with ring_rst_n high
-  task automatic run_bist_reset();
+  task automatic bist_then_core_reset();
     poll_stopped();
     ring_write(NODE_TOP, REG_CONTROL, 32'h2);
     poll_status(BIST_DONE, 1'b1, 4000, "bist_done");
@@ -2105,15 +2080,34 @@ module tb_seoul_trk;
       expect_register(c + 2, CAM_REG_BIST_FAIL, {24'h0, bank_fail_expected[c]}, 32'hFF,
                       "BIST_FAIL after a core reset that follows BIST");
     end
-
     flush_streams();
     wait_until(UNTIL_STREAMS, 0, 1000);
-    expect_poses(0, expect_count);
+  endtask
+
+  // BIST and a core reset, then JAC_SHIFT written again between frames of one keyframe
+  task automatic run_restarts();
+    bist_then_core_reset();
     set_run(1'b1);
+    expect_poses(0, expect_count);
     send_keyframe("kf0.hex");
     wait_switch();
-    send_frame(0, 0);
-    wait_until(UNTIL_POSES, expect_count, 20000);
+    for (int f = 0; f < 4; f++) begin
+      start_frame(f, f);
+    end
+    wait_until(UNTIL_POSES, 4, 40000);
+    wait_until(UNTIL_STREAMS, 0, 1000);
+
+    set_run(1'b0);
+    write_configuration("ring1.hex");
+    set_run(1'b1);
+    expect_status(KEYFRAME_ACTIVE, 1'b1, "keyframe_active after JAC_SHIFT was written again");
+
+    // the rig swings back through pool frames 4, 5, 6, 5, 4 and 3
+    for (int f = 0; f < 6; f++) begin
+      start_frame((f < 3) ? 4 + f : 8 - f, 4 + f);
+    end
+    wait_until(UNTIL_POSES, expect_count, 60000);
+    wait_until(UNTIL_STREAMS, 0, 1000);
   endtask
 
   // a keyframe taken from cut parts would be active once its switch had time to end
@@ -2656,8 +2650,7 @@ module tb_seoul_trk;
       "frames": run_frames();
       "pose_stall": run_pose_stall();
       "conflicts": run_conflicts();
-      "jac_shift": run_jac_shift();
-      "bist_reset": run_bist_reset();
+      "restarts": run_restarts();
       "reset_core": reset_sequence(RESET_CORE);
       "reset_ring": run_reset_ring();
       "reset_both": reset_sequence(RESET_BOTH);
