@@ -60,7 +60,7 @@ $(GRADE_BUILD)/trk_cam/3_place.odb: $(GRADE_BUILD)/trk_cam/3_place.sig
 	@python3 $(GRADE)/scripts/worst_paths.py trk_cam $(GRADE_BUILD)/trk_cam/reports/3_place_paths.tsv $(GRADE_BUILD)/trk_cam/reports/worst_paths.txt
 
 # clock tree, routing and the final database
-# $(call grade_layout_stages,LEVEL,EXTRA_CLOCK_TREE_INPUTS[,ROUTED_STAGE])
+# $(call grade_layout_stages,LEVEL,EXTRA_CLOCK_TREE_INPUTS[,ROUTED_STAGE][,FINAL_FROM])
 define grade_layout_stages
 $(GRADE_BUILD)/$(1)/4_cts.sig: $(GRADE)/flow/clock_tree.tcl $(GRADE_SDC_$(1)) $(GRADE_BUILD)/$(1)/3_place.odb $(GRADE_SETTINGS_$(1)) $(2) FORCE
 	$$(stamp)
@@ -118,10 +118,10 @@ $(GRADE_BUILD)/$(1)/5_4_vt.odb: $(GRADE_BUILD)/$(1)/5_4_vt.sig
 	  VT_START=$(GRADE_BUILD)/$(1)/vt/start_hold_shift.txt VT_SWAPS=$(GRADE_BUILD)/$(1)/vt/swaps_func.tsv \
 	  VT_SWAPS_OUT=$(GRADE_BUILD)/$(1)/vt/swaps.tsv VT_TO=$$@)
 
-$(GRADE_BUILD)/$(1)/6_final.sig: $(GRADE)/flow/final.tcl $(GRADE_SDC_$(1)) $(GRADE_BUILD)/$(1)/5_4_vt.odb $(GRADE_SETTINGS_$(1)) FORCE
+$(GRADE_BUILD)/$(1)/6_final.sig: $(GRADE)/flow/final.tcl $(GRADE_SDC_$(1)) $(GRADE_BUILD)/$(1)/$(or $(4),5_4_vt).odb $(GRADE_SETTINGS_$(1)) FORCE
 	$$(stamp)
 $(GRADE_BUILD)/$(1)/6_final.odb: $(GRADE_BUILD)/$(1)/6_final.sig
-	$$(call grade_stage,$(1),6_final,$(GRADE)/flow/final.tcl,FINAL_FROM=5_4_vt)
+	$$(call grade_stage,$(1),6_final,$(GRADE)/flow/final.tcl,FINAL_FROM=$(or $(4),5_4_vt))
 endef
 
 # $(call grade_vt_session,LEVEL,STEP,ENVIRONMENT)
@@ -191,13 +191,20 @@ $(GRADE_BUILD)/seoul_trk/3_place.odb: $(GRADE_BUILD)/seoul_trk/3_place.sig
 	$(call grade_stage,seoul_trk,3_place,$(GRADE)/flow/place_detail.tcl)
 	@python3 $(GRADE)/scripts/worst_paths.py seoul_trk $(GRADE_BUILD)/seoul_trk/reports/3_place_paths.tsv $(GRADE_BUILD)/seoul_trk/reports/worst_paths.txt
 
-$(eval $(call grade_layout_stages,seoul_trk,$(GRADE)/flow/seoul_trk/clock_trunk.tcl,5_3_eco))
+$(eval $(call grade_layout_stages,seoul_trk,$(GRADE)/flow/seoul_trk/clock_trunk.tcl,5_3_eco,5_5_eco))
 
 # ECO on the routed top: hold buffers in front of die outputs trimmed to the margin
 $(GRADE_BUILD)/seoul_trk/5_3_eco.sig: $(GRADE)/flow/route_eco.tcl $(GRADE_SDC_seoul_trk) $(GRADE_BUILD)/seoul_trk/5_2_route.odb $(GRADE_SETTINGS_seoul_trk) FORCE
 	$(stamp)
 $(GRADE_BUILD)/seoul_trk/5_3_eco.odb: $(GRADE_BUILD)/seoul_trk/5_3_eco.sig
 	$(call grade_stage,seoul_trk,5_3_eco,$(GRADE)/flow/route_eco.tcl)
+
+# ECO after the Vt stage: die outputs short of the flat reference moved to a lower Vt, on the same extraction
+$(GRADE_BUILD)/seoul_trk/5_5_eco.sig: $(GRADE)/flow/port_eco.tcl $(GRADE_SDC_seoul_trk) $(GRADE_BUILD)/seoul_trk/5_4_vt.odb \
+  $(GRADE_BUILD)/seoul_trk/vt/parasitics.spef $(GRADE_SETTINGS_seoul_trk) FORCE
+	$(stamp)
+$(GRADE_BUILD)/seoul_trk/5_5_eco.odb: $(GRADE_BUILD)/seoul_trk/5_5_eco.sig
+	$(call grade_stage,seoul_trk,5_5_eco,$(GRADE)/flow/port_eco.tcl,ECO_SPEF=$(GRADE_BUILD)/seoul_trk/vt/parasitics.spef)
 # the top's own views for chip integration, made as the partition's are
 GRADE_TOP_VIEWS := $(GRADE_BUILD)/seoul_trk/views
 $(GRADE_TOP_VIEWS)/views.sig: $(GRADE)/flow/views.tcl $(GRADE_SDC_seoul_trk) $(GRADE_BUILD)/seoul_trk/6_final.odb $(GRADE_SETTINGS_seoul_trk) FORCE
@@ -213,7 +220,7 @@ $(GRADE_BUILD)/seoul_trk/6_final.gds: $(GRADE_BUILD)/seoul_trk/6_final.odb $(GRA
 
 # DEF and netlist come with each database
 GRADE_STAGES := $(foreach level,trk_cam seoul_trk,$(foreach stage,2_floorplan 3_pdn 3_place_gp 3_place 4_cts 5_1_grt 5_2_route 6_final,$(GRADE_BUILD)/$(level)/$(stage))) \
-  $(GRADE_BUILD)/seoul_trk/5_3_eco $(GRADE_BUILD)/trk_cam/5_4_vt $(GRADE_BUILD)/seoul_trk/5_4_vt
+  $(GRADE_BUILD)/seoul_trk/5_3_eco $(GRADE_BUILD)/trk_cam/5_4_vt $(GRADE_BUILD)/seoul_trk/5_4_vt $(GRADE_BUILD)/seoul_trk/5_5_eco
 $(addsuffix .def,$(GRADE_STAGES)): %.def: %.odb ;
 $(addsuffix .v,$(GRADE_STAGES)): %.v: %.odb ;
 

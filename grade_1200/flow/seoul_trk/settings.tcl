@@ -123,6 +123,10 @@ set eco_input_hold_guard 5
 set eco_trim_paths 200
 set eco_trim_setup_target 5
 set eco_trim_hold_floor 45
+# Die outputs keep this much setup at SS after the Vt stage, in ps. Flat timing takes as its reference a
+# register that the trunk reaches earlier than the top's own mean arrival, and read rec_ready 76 ps and
+# pose_data[164] 58 ps later than the top alone on this layout, so an output needs 76 ps and a margin.
+set eco_output_setup_target 90
 
 # routing
 # seconds after which a detailed route that has not closed is stopped
