@@ -164,6 +164,7 @@ include eco/eco.mk
 include eco/vt.mk
 include scripts/glitch.mk
 include eco/release_1_2.mk
+include eco/release_1_3.mk
 include grade_1200/grade.mk
 include grade_1200/vt.mk
 include grade_1200/checks.mk

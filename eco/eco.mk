@@ -1,5 +1,5 @@
 # release 1.1: the drift-free pose update as a functional ECO of the released top
-# The frozen tree builds release 1.0 as it is. Its RTL and tests are copied, the patches below are applied
+# The tree's own flow builds the base as it built release 1.0. Its RTL and tests are copied, the patches below are applied
 # to the copy in order, and the patched top is synthesized and laid out from the base's database or
 # floorplan (runs/eco_release_1_1.rst).
 
@@ -46,7 +46,8 @@ eco-synth: $(ECO_TOP)/synth/netlist.v
 eco-equivalence: $(ECO_TOP)/synth/netlist.v
 	$(call prove,seoul_trk,$(ECO_TOP)/synth/netlist.v,$(ECO_TOP)/equivalence/synth,trk_cam,$(ECO_TOP)/synth/stages,,$(eco_rtl))
 
-# the base: release 1.0's results as make builds them from this tree, against the committed manifest
+# the base against release 1.0's manifest, which builds of commit 82597cc match; release 1.3 mends the RTL
+# that the base is built from, so the check is run at that commit and is not in make signoff or CI
 check-base: $(ROUTED_RESULTS) $(FLOW_BUILD)/trk_cam/6_final.v $(FLOW_BUILD)/trk_cam/6_final.spef \
   $(FLOW_BUILD)/seoul_trk/6_final.v $(FLOW_BUILD)/seoul_trk/6_final.spef
 	sha256sum --strict -c eco/base.sha256

@@ -1,4 +1,5 @@
-# release 1.2's top as make builds it from this tree, against the committed manifest
+# release 1.2's top against its manifest, which builds of commit 82597cc match; release 1.3 mends its RTL, so
+# the check is run at that commit and is not in make signoff or CI
 .PHONY: check-release-1-2 check-release-1-2-bad
 
 check-release-1-2: $(VT_TOP)/6_final.gds $(VT_TOP)/6_final.def $(VT_TOP)/6_final.v $(VT_TOP)/6_final.spef $(ECO_NETLIST)

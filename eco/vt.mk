@@ -227,7 +227,8 @@ $(VT_VIEWS)/seoul_trk_%.lib: $(VT_VIEWS)/views.sig
 
 vt-views: $(VT_VIEWS)/seoul_trk.lef $(foreach corner,slow typical fast,$(VT_VIEWS)/seoul_trk_$(corner).lib)
 
-# release 1.1's build against the manifest of its signed-off build
+# release 1.1's top against the manifest of its signed-off build, which builds of commit 82597cc match; release
+# 1.3 mends its RTL, so the check is run at that commit and is not in make signoff or CI
 check-release-1-1: $(ECO_NETLIST) $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef
 	sha256sum --strict -c eco/release_1_1.sha256
 

@@ -76,8 +76,8 @@ grade-ci-early: $(GRADE_BUILD)/trk_cam/3_place_gp.def $(GRADE_BUILD)/seoul_trk/s
 	signoff run signoff/seoul_trk_1200.toml --early $(GRADE_BUILD)/seoul_trk/synth/netlist.v
 
 # the speed grade's layout as make builds it from this tree, against the manifest of its signed-off build
-# grade_1200/build.sha256 was written by 'make grade-manifest' on the layout of d77dc2f (runs/grade_1200_signoff.rst);
-# a clean clone's build matched it file for file.
+# grade_1200/build.sha256 was written by 'make grade-manifest' on release 2.1's layout, that of 5fb8531
+# (runs/mend_release_1_3.rst).
 GRADE_MANIFEST := $(GRADE)/build.sha256
 GRADE_MANIFEST_FILES := $(foreach level,$(GRADE_LEVELS),$(foreach file,gds def v spef,$(GRADE_BUILD)/$(level)/6_final.$(file))) \
 	$(foreach level,$(GRADE_LEVELS),$(GRADE_BUILD)/$(level)/synth/netlist.v)
