@@ -13,7 +13,7 @@ RTL_DIR = rtl
 PERIOD_NS = 0.94
 
 # RTL before the crossing was mended, on which unit-bad expects the bench to fail
-FAULTY_COMMIT = 82597cc
+FAULTY_PATCH = $(UNIT_DIR)/before_mend.patch
 
 rtl_release = rtl
 rtl_grade = grade_1200/rtl
@@ -55,11 +55,14 @@ $(UNIT_BUILD)/%.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' '--timescale 1ns/1ps' $(CELL_MODELS) $(addprefix $(rtl_$*)/,$(RTL_FILES)) $(UNIT_DIR)/$(BENCH).sv > $@
 
-$(FAULTY_VARIANTS:%=$(UNIT_BUILD)/%.f): $(foreach folder,rtl grade_1200/rtl,$(addprefix $(UNIT_BUILD)/faulty/$(folder)/,$(RTL_FILES)))
+$(FAULTY_VARIANTS:%=$(UNIT_BUILD)/%.f): $(UNIT_BUILD)/faulty/ready
 
-$(UNIT_BUILD)/faulty/%.sv:
-	@mkdir -p $(@D)
-	git show $(FAULTY_COMMIT):$*.sv > $@
+$(UNIT_BUILD)/faulty/ready: $(FAULTY_PATCH) $(addprefix rtl/,$(RTL_FILES)) $(addprefix grade_1200/rtl/,$(RTL_FILES))
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl $(@D)/grade_1200/rtl
+	cp $(addprefix rtl/,$(RTL_FILES)) $(@D)/rtl/
+	cp $(addprefix grade_1200/rtl/,$(RTL_FILES)) $(@D)/grade_1200/rtl/
+	patch -p1 -s -d $(@D) --no-backup-if-mismatch < $(FAULTY_PATCH)
+	@touch $@
 
 # four-state simulator
 $(UNIT_BUILD)/%.four_state.log: $(UNIT_BUILD)/%.f FORCE
