@@ -360,6 +360,18 @@ SRAMs and, for the top, without the partitions.
      - 0
      - 40,670, 46,623, 38,903, 41,726 (sign-off)
      - 179.7 x 182.5, 509.8 x 382.3
+   * - ``signoff run signoff/LEVEL.toml --record`` on the mended layout
+       (``runs/mend_release_1_3.rst``)
+     - ``5fb8531``
+     - ``trk_cam_1200``, ``seoul_trk_1200``, ``trk_cam``, ``seoul_trk_vt``
+     - SIGNOFF PASS at all four, figures recorded
+     - +20.5, +2.6, +23.6, +34.0
+     - 0
+     - +7.3, +11.8, +2.2 and +12.2 ps at FF
+     - 0
+     - 0
+     - 40,526, 46,678, 38,933, 41,547 (sign-off)
+     - 179.7 x 182.5, 509.8 x 382.3
 
 Records
 -------
@@ -412,6 +424,9 @@ Records
 - ``grade_1200_signoff.rst``: the speed grade's first full pass, the sign-off
   of both levels, its own checks, Vt stage, clocks, leakage and glitch power,
   its RTL freeze, and the clean build's ``make signoff``.
+- ``mend_release_1_3.rst``: releases 1.3 and 2.1, the three faults of the
+  releases before them, their mends and tests, the layout from the mended
+  RTL with the speed grade's port ECO, and the sign-off of every level.
 
 Pictures
 --------
@@ -429,4 +444,7 @@ with its swapped cells marked (``make vt-picture``). ``grade_1200_trk_cam_place.
 ``grade_1200_seoul_trk_place.png`` show the speed grade's placed levels at
 ``e1acc22`` (``make grade-pictures``), and ``grade_1200_trk_cam_route.png`` and
 ``grade_1200_seoul_trk_route.png`` its routed levels at ``d77dc2f`` with their
-signal wires (``make grade-pictures-routed``).
+signal wires (``make grade-pictures-routed``). ``release_1_3_vt.png`` shows release 1.3's
+top with its Vt swaps marked (``make vt-picture``) and ``release_2_1_route.png``
+release 2.1's routed top (``make grade-pictures-routed``), both on the layout
+of ``5fb8531``.

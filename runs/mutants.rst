@@ -314,3 +314,47 @@ beat catches the fall at reset edges 2 and 3. No run of the run list puts a
 reset there. The trial turned that check off for its sweep. The check reads
 the interface more strictly than ``tb/README.rst`` does (a ready falls only
 after a transfer), and it should allow the two edges.
+
+Releases 1.3 and 2.1
+--------------------
+
+The mended RTL (``557b890``) changes the text of the modules that it touches,
+so the draw changed. The recorded sign-off runs on the layout of ``5fb8531``
+caught 26 of 30 and 18 of 20 in ``trk_cam``, 28 and 18 in ``trk_cam_1200``,
+26 and 18 in ``seoul_trk_1200`` and 26 and 18 in ``seoul_trk_vt``. The
+survivors of release 1.0's kind (the partition's 5, 25, 26, 30, 91 and 96 and
+the top's uplink, precompute and bank-select changes, 21, 24 and 107 in
+``seoul_trk_vt``) are answered above. Three survivors are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 101 of the control draw (``seoul_trk_vt``, ``seoul_trk_1200``)
+     - ``u_bist.settled`` stuck at 1: busy clears a cycle after done, and the
+       request is taken as BIST starts
+     - Zero-delay simulation moves the levels at once, so no bench run at the
+       ports tells it apart. ``tb/unit/crossing``, which delays each crossing
+       bit by its own amount, fails on it: run on ``grade_1200/rtl`` with the
+       change, it reports ``STATUS 00000001 shows neither bist_busy nor
+       bist_done after the request was taken`` in BISTs 21 and 22 of its
+       sweep.
+   * - 18 (``seoul_trk_vt``), 19 (``seoul_trk_1200``)
+     - the held ``fail_bits`` loaded in ``RUN`` instead of ``FINISH``
+     - Not told apart at the ports. The ring side captures the held result
+       only while ``stopped`` or ``bist_done`` is set, and both are clear in
+       ``RUN``. ``FINISH`` follows the last cycle of ``RUN`` only once the
+       march is done, when its result no longer changes, so the held value is
+       the same.
+   * - 17 (``seoul_trk_vt``), 18 (``seoul_trk_1200``)
+     - bit 15 of ``u_cam2``'s committed ``ITERATION_MAX`` stuck at 0
+     - Not told apart with legal input at the ports. The bit is set only by
+       32,768 cycles or more between the first row reads of two iterations
+       of one frame, and the top starts each iteration of a frame once the
+       last gradient message of the one before is in, about 640 cycles
+       later.
+
+The mutant checks of these runs used the bench list of ``76237cb``, with the
+run ``restarts``.
