@@ -358,3 +358,11 @@ the top's uplink, precompute and bank-select changes, 21, 24 and 107 in
 
 The mutant checks of these runs used the bench list of ``76237cb``, with the
 run ``restarts``.
+
+CI's function step judges ``signoff/seoul_trk.toml``, the base configuration
+that runs release 1.0's bench on the mended RTL. On ``3e49e28`` its mutant
+check caught 24 of 30 and 17 of 20, against 26 and 14. Its survivors of the
+draw over all modules are 2 and 7, which the checks of ``eco/mutants.patch``
+catch in release 1.3's bench, 19 and 22, release 1.0's, and 15 and 16, the
+committed ``ITERATION_MAX`` bit and the held fail bits above. The miss stands
+in ``signoff/pending`` as ``seoul_trk:mutants:all``.
