@@ -138,3 +138,12 @@ machine that runs CI, with Yosys's read_slang stopping on
 check of the top, did not recur in these runs or in 48 runs of the same
 read here; a step whose log shows such a crash now runs once more, and the
 summary names it (``scripts/steps.sh``).
+
+``.ci/run`` on ``3e49e28`` in a fresh clone, with only PATH, PYTHON_EXE and
+FLOW_HOME and an empty HOME, ran 30 steps in 1,365 s (22 min 45 s), the new
+unit benches' ``unit-bad`` steps included (16 s and 24 s): 29 passed and the
+top's function step failed, its mutant check of the base configuration
+catching 24 of 30 against 26. That miss now stands in ``signoff/pending``;
+the same step run again on ``dc77a9e`` (``make ci-function LEVELS=seoul_trk
+CI_CORES=8``, 1,200 s) exits 0 with the check open. ``.ci/run`` as a whole
+was not run again on ``dc77a9e``.
